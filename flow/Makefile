@@ -79,7 +79,7 @@ report: place
 cts: place
 	$(call config_until,Routing,cts)
 	@$(STAGE) cts $(STAMPS)/cts $(RESULTS)/4_cts.odb \
-	  $(STAMPS)/place $(STAMPS)/cts.config $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
+	  $(STAMPS)/place $(STAMPS)/cts.config $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl $(SCRIPTS)/scan_reorder.tcl \
 	  $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/stage_timing.tcl $(SDC) -- \
 	  $(MAKE) -f $(FLOW_DIR)/Makefile cts-steps
 

@@ -75,6 +75,7 @@ export HOLD_HALO = 4
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_chains.tcl
+export LOCKUP_LATCH_CELL = DLLx1_ASAP7_75t_L
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_halos.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/release_halos.tcl
@@ -103,7 +104,13 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 # Signals stop at M6, so global route keeps more of each layer than the
 # platform's 0.25 reserve, which left a few gcells one track over.
 export SIGNAL_TOP_LAYER = M6
+export CLOCK_BOTTOM_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.15
+
+# Skip antenna repair
+# The platform has no antenna diode, and its repair ran for over 15 minutes
+# after global route without an end in sight.
+export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_report.tcl
 export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) \

@@ -105,7 +105,10 @@ dict for {clock arrival} $arrivals {
     $clock $arrival $latest $total]
 }
 
-# Legalize the memory and delay buffers
+# Reorder the scan chains by leaf clock net
+source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
+
+# Legalize the memory and delay buffers and the lockup latch
 detailed_placement
 
 # Read the constraints again on the built tree

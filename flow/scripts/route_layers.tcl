@@ -3,11 +3,10 @@
 # Keep signals and clocks off M7
 # M7 holds only the supply straps between the top's reserved tracks, so the
 # top of the signal range is M6 here, although placement still reads M7.
-# Clocks take the signal range too. With M4 to M6 alone, the gated clock
-# roots at the row edge beside the E2 memories had only M5 to leave by,
-# under the memory straps, and stayed 187 tracks over.
+# Clocks stay on M4 to M6, whose resistance the tree was built and timed with.
+# On M2 and M3 the long tree arms came out up to 125 ps slower than estimated.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(SIGNAL_TOP_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(SIGNAL_TOP_LAYER)
+  -clock $::env(CLOCK_BOTTOM_LAYER)-$::env(SIGNAL_TOP_LAYER)
 set_global_routing_layer_adjustment \
   $::env(MIN_ROUTING_LAYER)-$::env(SIGNAL_TOP_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 

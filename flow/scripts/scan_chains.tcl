@@ -54,7 +54,7 @@ dict for {clock flops} $domains {
 
 # Order each domain in bands of equal count, snaking through each band
 # A chain runs through its own band of the die, and the aclk flops end the
-# last chain, so a chain changes clock at most once.
+# last chain, so a chain changes clock at most once, through a lockup latch.
 set flops [lsort -integer -index 0 [dict get $domains clk]]
 set per_chain [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
 set chains {}
@@ -85,6 +85,31 @@ dict for {clock domain_flops} $domains {
   lset chains $last [concat [lindex $chains $last] $tail]
 }
 
+# Join two clock domains in a chain through a lockup latch
+# The latch is clocked with the launching flop's clock net and is open while
+# that clock is low, so a bit launched on a rising edge reaches the next
+# domain's flop half a period later. That flop may then be clocked up to
+# half a period after the launching one without a hold miss in shift.
+proc lockup_latch {launch data capture} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(LOCKUP_LATCH_CELL)]
+  if {$master eq "NULL"} {
+    error "lockup latch cell $::env(LOCKUP_LATCH_CELL) not found"
+  }
+  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] scan_lockup_*]]
+  set latch [odb::dbInst_create $block $master scan_lockup_$index]
+  set output [odb::dbNet_create $block scan_lockup_net_$index]
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  [$latch findITerm D] connect $data
+  [$latch findITerm Q] connect $output
+  lassign [$launch getLocation] x0 y0
+  lassign [$capture getLocation] x1 y1
+  $latch setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  $latch setPlacementStatus PLACED
+  puts "Lockup latch [$latch getName] between [$launch getName] and [$capture getName]"
+  return $output
+}
+
 # Stitch scan_in, the flops and scan_out
 # SDFH has only QN, so each link inverts the shifted bit.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -93,9 +118,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [odb::dbNet_create $block "scan_in_$chain"]
     [$block findBTerm "scan_in\[$chain\]"] connect $previous
   }
+  set previous_clock ""
+  set previous_flop ""
   foreach flop [lindex $chains $chain] {
+    set flop_clock [clock_source [$flop findITerm CLK]]
+    if {$previous_clock ne "" && $flop_clock ne $previous_clock} {
+      set previous [lockup_latch $previous_flop $previous $flop]
+    }
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
+    set previous_clock $flop_clock
+    set previous_flop $flop
   }
 
   # Move scan_out from its tie cell to the chain's last flop
