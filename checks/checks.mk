@@ -2,7 +2,8 @@
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
-.PHONY: check-trace check-latency check-xprop check-scan check-mix
+.PHONY: check-trace check-latency check-xprop check-scan check-mix check-clock check-util \
+  check-mask check-packer
 
 check-trace:
 	cd $(CHECKS_ROOT) && python3 checks/trace_compare.py
@@ -19,3 +20,20 @@ check-scan:
 
 check-mix:
 	cd $(CHECKS_ROOT) && python3 checks/cell_mix.py $(ODB)
+
+# Clock insertion at the port registers
+check-clock:
+	cd $(CHECKS_ROOT) && python3 checks/clock_insertion.py $(ODB) $(if $(SPEF),--spef $(SPEF))
+
+# Utilization and core outline
+# PLACED=1 takes the placed database and judges its utilization as well.
+check-util:
+	cd $(CHECKS_ROOT) && python3 checks/utilization.py $(ODB) $(if $(filter 1,$(PLACED)),--placed)
+
+# Open-position mask equivalence, and the packer assertions on every bench run
+check-mask:
+	cd $(CHECKS_ROOT) && sby -f --sequential --prefix build/formal/lane_packer_mask \
+	  tb/formal/lane_packer_mask.sby
+
+check-packer:
+	cd $(CHECKS_ROOT) && bash checks/packer_checks.sh
