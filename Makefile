@@ -2,14 +2,26 @@
 
 FLOW = $(MAKE) --no-print-directory -C flow
 
-.PHONY: synth floorplan place report check image ci-place cts grt route final image-final
+.PHONY: synth floorplan place report check image ci-place cts grt route final image-final \
+  power-sources
 
 # Physical flow
 synth floorplan place report check image ci-place cts grt route final image-final:
 	$(FLOW) $@
+
+# Supply feed points for IR analysis, from the floorplan's M7 straps
+FLOORPLAN_DB = build/flow/results/asap7/spiht_enc/base/2_floorplan.odb
+SOURCES_FILE = signoff/power_sources.toml
+
+power-sources: floorplan
+	SOURCES_DB=$(FLOORPLAN_DB) SOURCES_FILE=$(SOURCES_FILE) \
+	  openroad -no_init -exit flow/scripts/power_sources.tcl
 
 # Own simulation checks
 include checks/checks.mk
 
 # Continuous integration
 include ci.mk
+
+# Full sign-off, outside continuous integration
+include signoff.mk

@@ -31,6 +31,8 @@ signoff:
 	@$(call signoff_step,check-xprop,$(CHECK) check-xprop)
 	@$(call signoff_step,check-trace,$(CHECK) check-trace)
 	@$(call signoff_step,check-latency,$(CHECK) check-latency)
+	@$(call signoff_step,check-mask,$(CHECK) check-mask)
+	@$(call signoff_step,check-packer,$(CHECK) check-packer)
 	@echo; echo "Sign-off summary ($(SIGNOFF_SUMMARY))"; \
 	  awk -F '\t' '{ printf "  %-14s %s\n", $$1, $$2 }' $(SIGNOFF_SUMMARY); \
 	  if grep -q '^flow final.FAIL' $(SIGNOFF_SUMMARY); then \

@@ -1,4 +1,4 @@
-include = "signoff/spiht_enc.limits.toml"
+include = ["signoff/spiht_enc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
@@ -28,6 +28,11 @@ model = ["tb/models/fakeram_256x64.v"]
 scheme = "synchroniser"
 from = ["rst_n", "aresetn"]
 reason = "reset pins are asynchronous outside; each enters a two-flop synchronizer in its own domain"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 7 passes from clk to aclk flops; open while clk is low, it holds the shifted bit for half a period (flow/scripts/scan_chains.tcl)"
 
 [[inserted]]
 hold = { scan_en = 0 }
