@@ -89,16 +89,17 @@ cts-steps:
 
 # Global route with its repair
 grt: cts
-	$(call config_until,Final,route)
+	$(call config_until,Detailed route,grt)
 	@$(STAGE) grt $(STAMPS)/grt $(RESULTS)/5_1_grt.odb \
-	  $(STAMPS)/cts $(STAMPS)/route.config $(SCRIPTS)/route_layers.tcl \
+	  $(STAMPS)/cts $(STAMPS)/grt.config $(SCRIPTS)/route_layers.tcl \
 	  $(SCRIPTS)/route_report.tcl -- \
 	  $(ORFS) do-5_1_grt
 
 # Detailed route and fill cells
 route: grt
+	$(call config_until,Final,route)
 	@$(STAGE) route $(STAMPS)/route $(RESULTS)/5_route.odb \
-	  $(STAMPS)/grt $(STAMPS)/route.config -- \
+	  $(STAMPS)/grt $(STAMPS)/route.config $(SCRIPTS)/route_layers.tcl -- \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, GDS and timing at both corners

@@ -99,6 +99,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 
 # Routing
 # Signals stop at M6, so global route keeps more of each layer than the
@@ -107,14 +108,20 @@ export SIGNAL_TOP_LAYER = M6
 export CLOCK_BOTTOM_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.15
 
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_report.tcl
+
 # Skip antenna repair
 # The platform has no antenna diode, and its repair ran for over 15 minutes
 # after global route without an end in sight.
 export SKIP_ANTENNA_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_report.tcl
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer $(MIN_ROUTING_LAYER) \
-  -top_routing_layer $(SIGNAL_TOP_LAYER) -verbose 1 -drc_report_iter_step 5
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Detailed route
+# The router takes its layers from set_routing_layers, so the global route's
+# layer script runs again before it.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 5
 
 # Final
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds

@@ -117,6 +117,22 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
+# Buffer the scan enable and the restitched chain links
+# Both modes hold scan_en constant, so the port buffers and the repair at
+# placement skipped its net, which reaches every scan flop and clock gate.
+# The case is lifted while the net gets a port buffer and a tree, and the
+# constraints are read again after.
+unset_case_analysis [get_ports scan_en]
+set port [$block findBTerm scan_en]
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+insert_buffer -buffer_cell $::env(SCAN_ENABLE_BUFFER) -net [get_nets [[$port getNet] getName]] \
+  -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+  [expr {[$pin_box yMax] / double($dbu) + 2.0}]] \
+  -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+estimate_parasitics -placement
+repair_design
+read_sdc $::env(FUNC_SDC)
+
 # Repair setup at both corners
 estimate_parasitics -placement
 report_stage_timing cts_built

@@ -60,6 +60,38 @@ proc reorder_source {net} {
   }
 }
 
+# Find the pin that reads the chain's last element for scan_out
+# The pin is the first buffer's input behind the port, or the port itself,
+# and it comes back disconnected.
+proc reorder_tail {block chain} {
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set net [$output getNet]
+  set tail $output
+  while {1} {
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "scan_out\[$chain\] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] || [string match scan_lockup_* [$inst getName]]} {
+      break
+    }
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      error "scan_out\[$chain\] is driven through [$inst getName] ($master)"
+    }
+    set tail [$inst findITerm A]
+    set net [$tail getNet]
+  }
+  $tail disconnect
+  return $tail
+}
+
 # Trace the chains from their scan inputs
 set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
@@ -171,7 +203,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "chain $chain has clocks $part_order and lockup latch '$latch'"
   }
 
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # Start from the net that feeds the chain now, behind the port buffer
+  set previous [[[lindex [lindex $chains $chain] 0] findITerm SI] getNet]
   set previous_flop ""
   foreach clock $part_order {
     set flops [dict get $parts $clock]
@@ -211,9 +244,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set previous_flop $flop
     }
   }
-  set output [$block findBTerm "scan_out\[$chain\]"]
-  $output disconnect
-  $output connect $previous
+  [reorder_tail $block $chain] connect $previous
 }
 puts "Scan links across leaf clock nets: $links_before before, $links_after after reordering"
 
