@@ -32,7 +32,7 @@ SCRIPTS := $(FLOW_DIR)/scripts
 SDC     := $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
 
 .PHONY: synth floorplan place report check image ci-place clean \
-  cts grt route final image-final cts-steps final-steps
+  cts grt route final image-final cts-steps final-steps congestion-image
 
 # Settings of the stages up to a section of config.mk
 define config_until
@@ -134,6 +134,18 @@ image: place
 image-final: final
 	klayout -zz -rd def_file=$(RESULTS)/6_final.def -rd lef_files='$(IMAGE_LEFS)' \
 	  -rd image=$(REPORTS)/6_final.png -rd style=routed -r $(SCRIPTS)/layout_image.py
+
+# Routing congestion map after global route
+LAYER_SETTINGS = MIN_ROUTING_LAYER SIGNAL_TOP_LAYER CLOCK_BOTTOM_LAYER ROUTING_LAYER_ADJUSTMENT
+config_value = $(shell sed -n 's/^export $(1) = //p' $(FLOW_DIR)/config.mk)
+
+# The map comes from the GUI's heat map, so openroad runs with an offscreen GUI.
+congestion-image: grt
+	FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) $(foreach name,$(LAYER_SETTINGS),$(name)=$(call config_value,$(name))) \
+	  CONGESTION_DB=$(RESULTS)/5_1_grt.odb CONGESTION_CSV=$(REPORTS)/congestion.csv \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit $(SCRIPTS)/congestion_map.tcl
+	klayout -zz -rd csv_file=$(REPORTS)/congestion.csv -rd image=$(REPORTS)/5_congestion.png \
+	  -r $(SCRIPTS)/heatmap_image.py
 
 # CI: synthesis through detailed placement on 8 threads, then the checks
 ci-place:

@@ -123,6 +123,7 @@ read_sdc $::env(FUNC_SDC)
 # The case is lifted while the net gets a port buffer and a tree, and the
 # constraints are read again after.
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 set port [$block findBTerm scan_en]
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 insert_buffer -buffer_cell $::env(SCAN_ENABLE_BUFFER) -net [get_nets [[$port getNet] getName]] \
