@@ -32,7 +32,7 @@ SCRIPTS := $(FLOW_DIR)/scripts
 SDC     := $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
 
 .PHONY: synth floorplan place report check image ci-place clean \
-  cts grt route final image-final cts-steps final-steps congestion-image
+  cts grt route fill final image-final cts-steps final-steps congestion-image
 
 # Settings of the stages up to a section of config.mk
 define config_until
@@ -95,17 +95,24 @@ grt: cts
 	  $(SCRIPTS)/route_report.tcl -- \
 	  $(ORFS) do-5_1_grt
 
-# Detailed route and fill cells
+# Detailed route
 route: grt
-	$(call config_until,Final,route)
-	@$(STAGE) route $(STAMPS)/route $(RESULTS)/5_route.odb \
+	$(call config_until,Fill,route)
+	@$(STAGE) route $(STAMPS)/route $(RESULTS)/5_2_route.odb \
 	  $(STAMPS)/grt $(STAMPS)/route.config $(SCRIPTS)/route_layers.tcl -- \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(ORFS) do-5_2_route
+
+# Fill cells
+fill: route
+	$(call config_until,Final,fill)
+	@$(STAGE) fill $(STAMPS)/fill $(RESULTS)/5_route.odb \
+	  $(STAMPS)/route $(STAMPS)/fill.config -- \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, GDS and timing at both corners
-final: route
+final: fill
 	@$(STAGE) final $(STAMPS)/final $(RESULTS)/6_final.gds \
-	  $(STAMPS)/route $(FLOW_DIR)/config.mk $(SCRIPTS)/report_final.tcl \
+	  $(STAMPS)/fill $(FLOW_DIR)/config.mk $(SCRIPTS)/report_final.tcl \
 	  $(SCRIPTS)/stage_timing.tcl -- \
 	  $(MAKE) -f $(FLOW_DIR)/Makefile final-steps
 

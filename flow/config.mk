@@ -123,5 +123,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
 export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 5
 
+# Fill
+# The RTL's clock gates are RVT cells, and the filler placement needs fillers
+# of each threshold that a row holds. The platform adds the other ones.
+export FILL_CELLS = $(foreach vt,L R,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+  DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
 # Final
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
