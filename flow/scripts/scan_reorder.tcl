@@ -61,17 +61,21 @@ proc reorder_source {net} {
 }
 
 # Find the pin that reads the chain's last element for scan_out
-# The pin is the first buffer's input behind the port, or the port itself,
-# and it comes back disconnected.
+# The pin is the port, or the input of the first buffer behind it whose
+# output serves only the path to the port. A buffer that also drives logic
+# stays where it is, since its input carries a functional signal.
 proc reorder_tail {block chain} {
   set output [$block findBTerm "scan_out\[$chain\]"]
   set net [$output getNet]
   set tail $output
   while {1} {
     set driver "NULL"
+    set sinks [llength [$net getBTerms]]
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
         set driver $candidate
+      } else {
+        incr sinks
       }
     }
     if {$driver eq "NULL"} {
@@ -79,7 +83,7 @@ proc reorder_tail {block chain} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] || [string match scan_lockup_* [$inst getName]]} {
+    if {$sinks != 1 || [string match SDFH* $master] || [string match scan_lockup_* [$inst getName]]} {
       break
     }
     if {![string match BUF* $master] && ![string match HB* $master]} {
