@@ -32,7 +32,7 @@ SCRIPTS := $(FLOW_DIR)/scripts
 SDC     := $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
 
 .PHONY: synth floorplan place report check image ci-place clean \
-  cts grt route fill final image-final cts-steps final-steps congestion-image
+  cts grt route fill final eco eco-final image-final cts-steps final-steps congestion-image
 
 # Settings of the stages up to a section of config.mk
 define config_until
@@ -115,6 +115,20 @@ final: fill
 	  $(STAMPS)/fill $(FLOW_DIR)/config.mk $(SCRIPTS)/report_final.tcl \
 	  $(SCRIPTS)/stage_timing.tcl -- \
 	  $(MAKE) -f $(FLOW_DIR)/Makefile final-steps
+
+# Hold and slew repair on the routed database, and its final stage
+ECO_RESULTS := $(WORK_HOME)/results/asap7/spiht_enc/eco
+
+eco: final
+	@$(STAGE) eco $(STAMPS)/eco $(ECO_RESULTS)/5_route.odb \
+	  $(STAMPS)/final $(FLOW_DIR)/config.mk $(SCRIPTS)/eco_hold.tcl -- \
+	  $(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_RESULTS_DIR=$(ECO_RESULTS)
+
+eco-final: eco
+	@$(STAGE) eco-final $(STAMPS)/eco-final $(ECO_RESULTS)/6_final.gds \
+	  $(STAMPS)/eco $(SCRIPTS)/report_final.tcl $(SCRIPTS)/stage_timing.tcl -- \
+	  $(MAKE) -f $(FLOW_DIR)/Makefile final-steps FLOW_VARIANT=eco
 
 final-steps:
 	$(ORFS) do-final
