@@ -60,8 +60,9 @@ S1     high      A reset that asserts asynchronously and     both resets pass tw
                  window; aresetn can make configuration      every such path is timed
                  flops metastable
 S2     medium    clk and aclk arrive on separate pins; 5%    20 ps of pin skew added to setup and hold   the constraints of both modes and the
-                 OCV on 100 ps of outside distribution       uncertainty between the two clocks, and     integration notes; open: chain 7 changes
-                 already exceeds the 8 ps hold allowance     the limit stated for the chip team          clock once without a lockup latch
+                 OCV on 100 ps of outside distribution       uncertainty between the two clocks, and     integration notes; chain 7 changes
+                 already exceeds the 8 ps hold allowance     the limit stated for the chip team, and a   clock through a lockup latch, and make
+                                                             lockup latch where chain 7 changes clock    check-scan shifts it
 S3     medium    ECO truncation: plane 10 loses a            a plane stops decoding at the first item    model test of a decoder round trip with
                  coefficient's significance while plane 9    whose bits are missing, and a lower plane   staggered plane endings
                  keeps its refinement bit, which a decoder   never uses a coefficient or set cut above

@@ -31,6 +31,11 @@ Port budgets are counted from the mean clock arrival at the block's port
 registers: 400 ps for ``in_*``, 500 ps for ``out_*`` (both on ``clk``) and
 1,000 ps for ``axi_*`` on ``aclk``.
 
+Inside the block, the two trees are balanced to each other. The mean insertion
+delays of ``clk`` and ``aclk`` at their port registers differ by at most 20 ps
+at each corner, so you can drive both pins from one balanced point of the
+chip's tree. ``make check-clock`` measures this on a database.
+
 Resets
 ======
 
@@ -61,7 +66,10 @@ Power
 The block's supply pins are its M7 straps. The top's M8 and M9 straps come
 from above. For the block's IR-drop analysis, the top's M8 grid is taken as one
 VDD and one VSS strap every 21.6 um, and the feed points are the crossings of
-those straps with the block's M7 straps. The block is held to a static drop of
+those straps with the block's M7 straps. The first VDD strap lies 5.4 um above
+the die's south edge and each VSS strap 10.8 um above its VDD strap, which
+gives 972 feed points a rail (``signoff/power_sources.toml``, written by ``make
+power-sources`` from the floorplan). The block is held to a static drop of
 3% per rail on that model. Each 256x128 SRAM counts 8 mW and each 256x64 5 mW.
 The top must budget its own grid's drop on top of the block's.
 

@@ -457,8 +457,11 @@ Plane buffer kept free (skid)      8 words           at most 5 written after a s
 Coefficient-to-packer latency      7 cycles          limit 8
 Macro area                         18,258 um2        six 16.72 x 84.0 um, 14 of 16.72 x 42.0 um
 Standard-cell area                 6,235 um2         synthesis at 14 lanes, before scan and repair
-Core                               289.3 x 193.1 um  46% of standard cells and SRAMs on the scan
-                                                     netlist of run 3, 3:2
+Core                               289.44 x 193.05   46% of standard cells and SRAMs on the frozen
+                                   um                scan netlist (run 6), 3:2
+Die                                291.60 x 195.21   core and a 1.08 um margin on each side
+                                   um
+Die area                           56,923 um2        291.60 x 195.21 um
 =================================  ================  ================================================
 
 ``LANES`` was set from the cell count of the first synthesis, which was
@@ -466,9 +469,20 @@ Core                               289.3 x 193.1 um  46% of standard cells and S
 table). Fourteen lanes come nearest the planned 48,000 cells and code planes 14
 to 1.
 
-The outline is derived at RTL freeze from the frozen scan netlist at 46%
-utilization (standard cells and macros over core area) and 3:2 width to height.
-Until then the floorplan script derives it from the netlist of each run.
+RTL freeze
+----------
+
+The RTL is frozen at commit ``fed5e55``, the last change to ``rtl/``. Later
+changes to the design are made as ECOs on the routed database.
+
+The outline was derived from the frozen scan netlist at 46% utilization
+(standard cells and macros over core area) and 3:2 width to height. In run 6
+the scan netlist holds 7,387 um2 of standard cells without taps and 18,258 um2
+of SRAMs, which at 45.9% gives a core of 289.44 x 193.05 um (55,876 um2,
+width to height 1.4993). The core is placed on whole rows and sites, so it
+comes out just under 46%. With the 1.08 um margin, the die is
+291.60 x 195.21 um, 56,923 um2. ``make check-util PLACED=1`` measures both
+figures on the placed database.
 
 Floorplan and clocking
 ======================
