@@ -2,11 +2,12 @@
 
 FLOW = $(MAKE) --no-print-directory -C flow
 
-.PHONY: synth floorplan place report check image ci-place cts grt route final image-final \
-  power-sources
+.PHONY: synth floorplan place report check image ci-place cts grt route fill final eco eco-final \
+  image-final congestion-image power-sources
 
 # Physical flow
-synth floorplan place report check image ci-place cts grt route final image-final:
+synth floorplan place report check image ci-place cts grt route fill final eco eco-final \
+  image-final congestion-image:
 	$(FLOW) $@
 
 # Supply feed points for IR analysis, from the floorplan's M7 straps
