@@ -298,13 +298,20 @@ foreach bterm [$block getBTerms] {
 result routing_layers $errors "($::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER))"
 
 # Scan flops: every flop but the synchronizers, scan enable connected
+# The only latches are the chains' lockup latches.
 set errors {}
 set scan_count 0
 set plain_count 0
+set lockup_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set synchronizer [expr {[lsearch -exact $::env(SYNCHRONIZERS) [lindex [split [$inst getName] .] 0]] >= 0}]
-  if {[string match SDF* $master]} {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    if {![string match DLL* $master]} {
+      lappend errors "[$inst getName] ($master) is not a low-transparent latch"
+    }
+    incr lockup_count
+  } elseif {[string match SDF* $master]} {
     if {$synchronizer} {
       lappend errors "[$inst getName] is a synchronizer stage with a scan flop"
     }
@@ -319,7 +326,7 @@ foreach inst [$block getInsts] {
     incr plain_count
   }
 }
-result scan_flops $errors "($scan_count scan flops, $plain_count synchronizer stages)"
+result scan_flops $errors "($scan_count scan flops, $plain_count synchronizer stages, $lockup_count lockup latches)"
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {
