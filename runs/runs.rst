@@ -20,6 +20,10 @@ Run  Commit      Lanes  Stage         Cells   WNS (ps)  TNS      Hold (ps)  Over
 4    7812d7a     14     clock tree    \-      +3.3      0        +10.1      \-        \-     \-
 4    7812d7a     14     global route  \-      +5.0      0        -80        0         \-     \-
 5    7812d7a     14     placement     45,126  +180.4    0        +23.3      \-        \-     25,835
+6    8e299d7     14     placement     45,135  +133.7    0        +23.0      \-        \-     25,836
+6    8d11b3d     14     clock tree    \-      +1.9      0        +14.0      \-        \-     \-
+6    8d11b3d     14     global route  \-      +12.0     0        +13.7      0         \-     \-
+6    6404153     14     final         54,549  +2.2      0        -14.7      0         0      26,845
 ===  ==========  =====  ============  ======  ========  =======  =========  ========  =====  ==========
 
 Cells are all cells of the synthesized netlist, SRAMs and clock gates
@@ -31,5 +35,13 @@ the global-route row is the state when its repair was stopped.
 Run 5 is the placement of the continuous-integration run from a clean clone,
 with the truncation registers kept through synthesis (8 more scan flops, 11,348).
 
+In run 6 the rows after placement have propagated clocks, and the final row
+has the flow's extracted parasitics; its cells are the placed cells of the
+sign-off count, without fill, decap and taps, and its DRC column is the
+router's count. Sign-off read the same setup and hold at SS (+2.2 and -14.7
+ps) and hold of -28.3 ps in ``shift``. Its netlist carried a stuck data bit
+from the scan reorder, found by the gate-level bench and the equivalence
+check.
+
 Records: ``r01_first_place.rst``, ``r02_sizing.rst``, ``r03_place.rst``,
-``r04_cts_grt.rst``.
+``r04_cts_grt.rst``, ``r06_route.rst``.
