@@ -121,7 +121,7 @@ ECO_RESULTS := $(WORK_HOME)/results/asap7/spiht_enc/eco
 
 eco: final
 	@$(STAGE) eco $(STAMPS)/eco $(ECO_RESULTS)/5_route.odb \
-	  $(STAMPS)/final $(FLOW_DIR)/config.mk $(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/balance_clocks.tcl -- \
+	  $(STAMPS)/final $(FLOW_DIR)/config.mk $(SCRIPTS)/eco_hold.tcl -- \
 	  $(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco \
 	  ECO_RESULTS_DIR=$(ECO_RESULTS)
 

@@ -124,10 +124,12 @@ Causes and fixes
 - **Clock balance.** Sign-off read the mean register arrival of ``aclk`` 34 ps
   after ``clk`` at SS (439 against 405 ps), so the ``clk`` to ``aclk``
   crossings lost hold. The ``aclk`` delay chain had been sized on estimated
-  wires, and the extracted ``clk`` tree came out faster. The ECO stage takes
-  links out of the chain on the extracted parasitics (commit ``84944f1``),
-  which on this database brought the lead to 10.8 ps at SS and
-  -5.5 ps at FF with one link out.
+  wires, and the extracted ``clk`` tree came out faster. Taking one link out of
+  the chain on the extracted parasitics brought the lead to 10.8 ps at SS and
+  -5.5 ps at FF on a copy of this database, but inside the ECO's incremental
+  routing ``remove_buffers`` stopped with ``GRT-0703`` (no segment connects to
+  the pin position). The step was taken out again, so the crossings are held
+  by hold buffers, and the balance stays open.
 - **rtl.** Besides the stuck bit, the eight truncation-field registers and the
   four header bits that read them differ from the RTL. The RTL loads those
   registers with 0 at every record, and the RTL reading folds them to a

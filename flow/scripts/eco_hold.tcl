@@ -47,9 +47,6 @@ remove_fillers
 source $::env(FLOW_DIR)/scripts/route_layers.tcl
 global_route -start_incremental
 
-# Balance aclk to clk on the extracted tree
-source $::env(FLOW_DIR)/scripts/balance_clocks.tcl
-
 # Give each far register clock pin its own clock buffer
 # A register that the placer put far from its tree branch, like the first
 # stage of the core reset synchronizer beside its port, is fed by a long
