@@ -111,8 +111,9 @@ fill: route
 
 # Final database, GDS and timing at both corners
 final: fill
+	$(call config_until,ECO,final)
 	@$(STAGE) final $(STAMPS)/final $(RESULTS)/6_final.gds \
-	  $(STAMPS)/fill $(FLOW_DIR)/config.mk $(SCRIPTS)/report_final.tcl \
+	  $(STAMPS)/fill $(STAMPS)/final.config $(SCRIPTS)/report_final.tcl \
 	  $(SCRIPTS)/stage_timing.tcl -- \
 	  $(MAKE) -f $(FLOW_DIR)/Makefile final-steps
 

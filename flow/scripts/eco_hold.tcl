@@ -50,7 +50,8 @@ global_route -start_incremental
 # Give each far register clock pin its own clock buffer
 # A register that the placer put far from its tree branch, like the first
 # stage of the core reset synchronizer beside its port, is fed by a long
-# leaf wire whose slew breaks the clock pin limit.
+# leaf wire whose slew breaks the clock pin limit. The distance stays well
+# above a leaf cluster's span, since each buffer delays its register.
 set clock_buffers 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
