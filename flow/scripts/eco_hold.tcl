@@ -96,6 +96,34 @@ foreach inst [$block getInsts] {
     dict set moved $name 1
   }
 }
+
+# Count the neighbours of every added or moved cell as moved
+# An unmoved pin beside a changed cell can lose its access point, and the
+# router then stops with DRT-1231 on a net that kept its old wire.
+set bin_size [expr {5 * [$block getDbUnitsPerMicron]}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box yMin] / $bin_size}] [expr {[$box xMin] / $bin_size}]" $inst
+}
+set neighbours [dict create]
+dict for {name flag} $moved {
+  set box [[$block findInst $name] getBBox]
+  set row [expr {[$box yMin] / $bin_size}]
+  set column [expr {[$box xMin] / $bin_size}]
+  foreach row_step {-1 0 1} {
+    foreach column_step {-1 0 1} {
+      set key "[expr {$row + $row_step}] [expr {$column + $column_step}]"
+      if {[dict exists $bins $key]} {
+        foreach inst [dict get $bins $key] {
+          dict set neighbours [$inst getName] 1
+        }
+      }
+    }
+  }
+}
+set moved [dict merge $moved $neighbours]
+
 set rerouted 0
 foreach net [$block getNets] {
   set changed [expr {![dict exists $pins_before [$net getName]]
@@ -113,7 +141,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "ECO: [dict size $moved] cells added or moved, $rerouted nets to route again"
+puts "ECO: [dict size $moved] cells added, moved or beside those, $rerouted nets to route again"
 
 # Route the changed nets and fill the rows again
 global_route -end_incremental
