@@ -152,11 +152,10 @@ image: place
 	klayout -zz -rd def_file=$(RESULTS)/3_place.def -rd lef_files='$(IMAGE_LEFS)' \
 	  -rd image=$(REPORTS)/3_place.png -r $(SCRIPTS)/layout_image.py
 
-# Picture of the routed layout after the ECO
-image-final: eco-final
-	klayout -zz -rd def_file=$(ECO_RESULTS)/6_final.def -rd lef_files='$(IMAGE_LEFS)' \
-	  -rd image=$(WORK_HOME)/reports/asap7/spiht_enc/eco/6_final.png -rd style=routed \
-	  -r $(SCRIPTS)/layout_image.py
+# Picture of the routed layout
+image-final: final
+	klayout -zz -rd def_file=$(RESULTS)/6_final.def -rd lef_files='$(IMAGE_LEFS)' \
+	  -rd image=$(REPORTS)/6_final.png -rd style=routed -r $(SCRIPTS)/layout_image.py
 
 # Routing congestion map after global route
 LAYER_SETTINGS = MIN_ROUTING_LAYER SIGNAL_TOP_LAYER CLOCK_BOTTOM_LAYER ROUTING_LAYER_ADJUSTMENT
