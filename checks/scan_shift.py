@@ -299,9 +299,10 @@ def write_cell_models(masters, libraries, gates, path):
 def build(files, chains, jobs):
     objects = FOLDER / "obj"
     shutil.rmtree(objects, ignore_errors=True)
-    # Liberty gives the lockup latch as an always @* latch, which Verilator flags
+    # Liberty gives the lockup latch as an always @* latch, and the clock tree's
+    # dummy loads have no output in the netlist, both of which Verilator flags
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(jobs),
-               "-Wno-LATCH", "--top-module", "scan_harness", f"-GCHAINS={chains}", "--Mdir", str(objects),
+               "-Wno-LATCH", "-Wno-PINMISSING", "--top-module", "scan_harness", f"-GCHAINS={chains}", "--Mdir", str(objects),
                "-o", "harness", *map(str, files)]
     seconds = run_tool(command, FOLDER / "build.log", BUILD_SECONDS, dict(os.environ, TMPDIR="/tmp"))
     binary = objects / "harness"

@@ -43,9 +43,9 @@ R8     medium    13 or 14 lanes overfill a column of plane   at most four plane 
                  a bank stack                                stops when they don't fit                   check, seen to fail on a rotated memory
 R9     medium    The cell setting of 96,000 admits three     none needed: the setting is a ceiling; the  run 2 of the runs table: 46,213 cells at
                  times the planned size                      size is met by choosing LANES               14 lanes
-R10    medium    A minimum-width M7 line carrying a strip's  M7 serves only as short feeds from the M8   open: the IR check of the first whole
-                 current between M8 feeds drops about 36 mV  crossings; wide M5 and M6 straps spread     sign-off run
-                                                             the current
+R10    medium    A minimum-width M7 line carrying a strip's  M7 serves only as short feeds from the M8   open: run 7's IR check with feeds at the
+                 current between M8 feeds drops about 36 mV  crossings; wide M5 and M6 straps spread     crossings read 3.47% (VDD) and 4.06%
+                                                             the current                                 (VSS), at SRAM supply pins only
 =====  ========  ==========================================  ==========================================  ==========================================
 
 Second round

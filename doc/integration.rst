@@ -71,7 +71,10 @@ the die's south edge and each VSS strap 10.8 um above its VDD strap, which
 gives 972 feed points a rail (``signoff/power_sources.toml``, written by ``make
 power-sources`` from the floorplan). The block is held to a static drop of
 3% per rail on that model. Each 256x128 SRAM counts 8 mW and each 256x64 5 mW.
-The top must budget its own grid's drop on top of the block's.
+The top must budget its own grid's drop on top of the block's. In run 7 the
+block's worst static drop was 3.47% on VDD and 4.06% on VSS, both at SRAM
+supply pins, so the block does not meet its 3% yet; its standard cells stayed
+under 1.2%.
 
 Output flow control
 ===================

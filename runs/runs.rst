@@ -24,6 +24,10 @@ Run  Commit      Lanes  Stage         Cells   WNS (ps)  TNS      Hold (ps)  Over
 6    8d11b3d     14     clock tree    \-      +1.9      0        +14.0      \-        \-     \-
 6    8d11b3d     14     global route  \-      +12.0     0        +13.7      0         \-     \-
 6    6404153     14     final         54,549  +2.2      0        -14.7      0         0      26,845
+7    60a6b75     14     clock tree    \-      +1.9      0        +14.0      \-        \-     \-
+7    60a6b75     14     global route  \-      +1.6      0        +13.6      0         \-     \-
+7    c260be9     14     final         54,826  -21.0     -21.0    -11.5      0         0      26,865
+7    c260be9     14     ECO route     \-      \-        \-       \-         \-        \-     \-
 ===  ==========  =====  ============  ======  ========  =======  =========  ========  =====  ==========
 
 Cells are all cells of the synthesized netlist, SRAMs and clock gates
@@ -43,5 +47,14 @@ ps) and hold of -28.3 ps in ``shift``. Its netlist carried a stuck data bit
 from the scan reorder, found by the gate-level bench and the equivalence
 check.
 
+Run 7 repeated run 6 from the clock tree with the corrected reorder; its
+final row is sign-off's figure, which equalled the flow's. Its ECO route
+stopped with DRT-1231, so that row has no figures, and the whole sign-off run
+judged the final row's database.
+
 Records: ``r01_first_place.rst``, ``r02_sizing.rst``, ``r03_place.rst``,
-``r04_cts_grt.rst``, ``r06_route.rst``.
+``r04_cts_grt.rst``, ``r06_route.rst``, ``r07_signoff.rst``.
+
+``signoff.csv`` holds the main figures of run 7's whole sign-off run, written
+by ``signoff run signoff/spiht_enc.toml --record``; the sign-off check
+``record`` compares later runs with it.
