@@ -63,3 +63,11 @@ load_ff = 10
 [[goal]]
 figure = "bench_coefficients_per_cycle"
 min = 8.0
+
+# The outline is fixed at RTL freeze: a 291.60 x 195.21 um die around the
+# 289.44 x 193.05 um core that 46% utilization and 3:2 give on the frozen
+# scan netlist.
+[[goal]]
+figure = "die_area_um2"
+min = 56923.0
+max = 56924.0
