@@ -60,8 +60,9 @@ A word is taken in every cycle where ``in_valid`` and ``in_ready`` are both
 high. The source may change ``in_data`` or lower ``in_valid`` while
 ``in_ready`` is low, and nothing is taken then. Words form segments of 512 in
 the order given in the specification, counted from reset. ``in_ready`` falls
-when a plane buffer is full, when both bank pairs hold segments that wait for
-the sequencer, and while the ``clk`` domain is in reset.
+when both bank pairs hold segments that wait for the sequencer and while the
+``clk`` domain is in reset. In the base revision it also falls when a plane
+buffer is full.
 
 Output link
 -----------
@@ -137,3 +138,41 @@ Access in the first cycle after a reset    taken normally: ``in_ready`` reads 1 
 ends                                       ``clk`` edge after ``rst_n`` rises, and the AXI ready outputs
                                            from the third rising ``aclk`` edge after ``aresetn`` rises
 =========================================  =================================================================
+
+ECO revision
+============
+
+The ECO revision ``spiht_enc_eco`` has the same ports, clocks, timing and
+registers as the base revision, and ``ID`` and ``PARAMS`` read the same values.
+You see two differences at the ports:
+
+* ``in_ready`` never falls for a full plane buffer. It falls only when both
+  bank pairs hold segments that wait for the sequencer, and while the ``clk``
+  domain is in reset.
+* A segment in which a plane buffer filled is sent truncated, and its header
+  gives the truncation plane.
+
+Note that holding ``out_ready`` low can cost data in the ECO revision. The
+segment that waits for the output keeps its words in the plane buffers, and
+the segment coded behind it is truncated if the two segments' words in one
+lane reach 249. A segment in which no buffer fills is sent exactly as in the
+base revision.
+
+The header fields that differ are these (the whole header is given under
+Stream format in the specification):
+
+========  ========  ====================  ===================================================
+Word      Bits      Base revision         ECO revision
+========  ========  ====================  ===================================================
+0         7:4       0                     truncation plane ``t``, the highest plane whose
+                                          buffer filled during the segment, or 0 when none
+                                          filled
+0         31:16     bytes emitted         bytes emitted, counted on the truncated stream
+1 to 4    lengths   coded length of       coded length for planes above ``t``, and for plane
+                    each plane            ``t`` and below the bits written, a multiple of 64
+========  ========  ====================  ===================================================
+
+``t`` lies between the lowest coded plane (1) and the segment's top plane
+``n``, so 0 never names a plane. A decoder for the ECO revision treats planes
+``t`` down to 1 as cut after their lengths, and applies the rule for a partial
+plane of the specification to each of them.

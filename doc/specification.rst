@@ -181,8 +181,9 @@ A decoder reads a plane's items in order and stops at the first item whose bits
 are not all present. Coefficients and sets after that point keep the state that
 the higher planes gave them. The same rule applies to every plane that follows a
 cut plane, so a coefficient whose significance bit was lost at plane ``p`` is
-never refined at a lower plane. In this revision only the budget cuts a plane,
-and no plane follows the cut one.
+never refined at a lower plane. In the base revision only the budget cuts a
+plane, and no plane follows the cut one. The ECO revision also stops planes when
+a buffer fills (see Decoding a truncated segment).
 
 Stream format
 =============
@@ -200,7 +201,7 @@ Header word 0:
 Bits     Field
 =======  =============================================================
 3:0      ``n``, the top plane; 15 when every magnitude is zero
-7:4      truncation plane; always 0 in this revision
+7:4      truncation plane, 0 in the base revision (see ECO revision)
 11:8     ``P_low``, the lowest coded plane
 15:12    0
 31:16    bytes emitted for the segment, header included
@@ -208,7 +209,7 @@ Bits     Field
 =======  =============================================================
 
 Header words 1 to ``H - 1`` give the coded length of each plane in bits, before
-truncation: lane ``j`` in word ``1 + j/4``, bits ``16(j mod 4) + 15`` to
+the budget cut: lane ``j`` in word ``1 + j/4``, bits ``16(j mod 4) + 15`` to
 ``16(j mod 4)``. Lanes above ``n`` and unused fields read 0.
 
 Budget and truncation
@@ -287,11 +288,11 @@ Plane buffers and the buffer-full stall
 Each lane's 256x64 buffer is used circularly. A segment's words in a lane are
 contiguous and follow the previous segment's. The concatenator frees a lane's
 words of a segment as soon as it has finished with that lane for the segment.
-A lane is full when fewer than 8 words are free. Any full lane stops the
-sequencer at its word buffer read and holds ``in_ready`` low, so the input
-stalls whenever a plane buffer fills. Up to 7 slots are in flight behind the
-stall, at most 140 bits, and with a residual and a queued flush no more than 5
-words reach the buffer after it, within the 8 kept free.
+A lane is full when fewer than 8 words are free. In the base revision any full
+lane stops the sequencer at its word buffer read and holds ``in_ready`` low, so
+the input stalls whenever a plane buffer fills. Up to 7 slots are in flight
+behind the stall, at most 140 bits, and with a residual and a queued flush no
+more than 5 words reach the buffer after it, within the 8 kept free.
 
 Segment records and the output stall
 ------------------------------------
@@ -518,12 +519,220 @@ rising edges aligned at every other ``clk`` edge at the pins. The two are timed
 as one synchronous pair. Clock gates are the kit's integrated gate behind
 ``clock_gate``, with ``scan_en`` as test enable.
 
-ECO provisions
-==============
+Clock tree
+----------
 
-The ECO revision sets a 4-bit truncation plane when a buffer fills, stops
-writes to that plane and every lower one until the segment ends, records the
-plane in the header and never stalls on a full buffer. The base revision
-provides for it: the truncation field of each segment record is a real 4-bit
-register loaded with 0, each lane's buffer write enable is one gate inside the
-loop, and the full signal already exists for the stall.
+The tree must meet the budgets below on the extracted routed database.
+``make check-clock`` measures them, taking each register's arrival midway
+between early and late, as the port budgets do.
+
+=================================================  ==========  ==========
+Budget                                             SS          FF
+=================================================  ==========  ==========
+``clk`` register skew (latest minus earliest)      120 ps      90 ps
+``clk`` mean register insertion                    450 ps      300 ps
+SRAM clock pin from the ``clk`` register mean      75 ps       75 ps
+``clk`` minus ``aclk`` mean at the port registers  20 ps       20 ps
+=================================================  ==========  ==========
+
+The skew budget leaves 88% of the cycle to the deepest logic, the
+concatenator's lane selection, whose launch and capture registers can sit at
+opposite ends of the spread. The insertion budget follows from about ten
+buffer levels of 35 ps, and it keeps the on-chip variation on the unshared
+part of the tree below 25 ps. The SRAM clock pins are fed after the tree is
+built, each by a buffer driven from the net that feeds the nearest register
+leaf buffer, so they arrive with that leaf's registers. The ``clk`` and ``aclk``
+limit is the integration notes' pin-skew limit, since the two clocks arrive
+aligned at the pins.
+
+ECO revision
+============
+
+The ECO revision ``spiht_enc_eco`` truncates a segment when a plane buffer
+fills, where the base revision stalls the input. Both revisions are delivered,
+because the truncation field in the header needs the approval of the
+ground-segment decoder. Everything else in this specification holds for the
+ECO revision unchanged, and a segment in which no buffer fills is sent exactly
+as the base revision sends it.
+
+Buffer fill
+-----------
+
+A lane fills at the flush that brings its used words to 249, which leaves
+fewer than 8 of its 256 words free. Used words include every word of
+earlier segments that the concatenator has not yet freed. The fill sets the
+segment's truncation plane to the lane's plane. From the group that enters the
+packers 4 cycles after the filling flush, that plane and every lower plane
+write nothing more to their buffers until the segment ends, and that includes
+the partial word at the end of the segment. The lanes keep coding and packing
+the stopped planes, so every lane stays in step and only the buffer writes
+stop.
+
+The lanes take one slot of a segment per cycle, so a fill at the flush of
+slot ``i``'s group stops the planes from slot ``i + 4``. A fill at the flush
+of slot 508 or later, which includes the segment's partial last word, comes
+too late to stop a group, and the segment is sent whole.
+
+If several lanes fill in one cycle, the highest of their planes is taken. A
+later fill of a higher plane raises the truncation plane and stops the planes
+between from its own stop slot on. Neither case arises in operation. Only the
+segment before is still in the buffers while a segment is coded (see End of a
+truncation). Two planes of one segment hold at most 14,592 bits (3 bits a
+coefficient over both planes and 18 set bits a unit in each), 230 words with
+their partial words. Two lanes therefore hold at most 460 words, short of the
+498 that two fills need. The hardware still follows the rule.
+
+Stopped planes
+--------------
+
+A stopped plane keeps the ``w`` whole words that it flushed before its stop
+slot, which hold the first ``64w`` bits of the coded plane. The bits of the
+word that was being filled at the stop are lost. The segment record gives the
+plane the length ``64w``, so the header carries that length and the
+concatenator sends exactly those words. Every plane above the truncation plane
+keeps its coded length.
+
+The truncation plane goes into the segment record's 4-bit field in the cycle
+in which the lanes report the segment done, and from the record into bits 7 to
+4 of header word 0. The field reads 0 when no buffer filled during the
+segment. At 14 lanes plane 0 is never coded, so 0 always means that nothing
+was cut.
+
+End of a truncation
+-------------------
+
+The truncation plane clears in the cycle in which the record takes it, so
+every segment starts with no plane stopped, and a fill in one segment never
+stops a plane of the next. The record keeps the plane until the segment's last
+word has been sent, however long the segment waits for the output (review item
+R3).
+
+A lane cannot be full when a segment starts. The sequencer starts a segment
+only with a free record, so the segment two before has been sent and freed,
+and the segment before holds at most 146 words of a lane.
+
+Truncation and the budget
+-------------------------
+
+The budget applies to the stream that the truncation leaves. The header and
+then every plane's recorded words, from ``n`` down, are cut after word ``W``
+exactly as under Budget and truncation. The header's byte count gives the
+words sent, and its plane lengths are those of the record. A budget cut above
+the truncation plane drops the stopped planes' words like any others, and the
+field still gives the plane that filled. A segment whose recorded words fit
+the budget is sent whole.
+
+Decoding a truncated segment
+----------------------------
+
+You read the truncation plane ``t`` from header word 0. Planes ``t`` down to
+``P_low`` are partial planes whose length fields give the bits written, always
+whole words, and a plane that the budget cut is partial too. The rule under
+Decoding a partial plane applies to each of them in turn. You stop plane ``t``
+at its first item whose bits are not all present, and you stop each lower plane
+at its own first incomplete item or at the item where the plane above stopped,
+whichever comes first. The planes stop writing in the same slot, but each
+plane's last whole word ends at its own place, so the stops step down from
+plane to plane. A coefficient or set after a plane's stop keeps the state that
+the higher planes gave it. Planes above ``t`` are whole unless the budget cut
+them.
+
+Flow control
+------------
+
+``in_ready`` no longer falls for a full buffer, and a full lane never stops the
+sequencer. The input stalls only when both bank pairs hold segments that wait
+for the sequencer, which happens when two segments wait for the output and no
+record is free (see Segment records and the output stall). The sustained
+throughput is 8.0 coefficients per cycle, as in the base revision. The
+coefficient-to-packer latency stays 7 cycles against a limit of 8, because the
+ECO adds no register between the word buffer read and the packer.
+
+While ``out_ready`` is low, a segment that waits in the output has at most 8
+of its words issued, header first: 6 in the output queue, 1 in the output
+register and 1 in its skid register. A lane is freed only once its last word
+has been issued, or every lane once the segment's last word has been. A
+waiting segment therefore keeps every word in the buffers unless it sends 8
+words or fewer, and the segment coded behind it fills a lane at the flush that
+brings the two segments' words in that lane to 249.
+
+Hardware
+--------
+
+The base revision provides for the ECO. The truncation field of each segment
+record is a real 4-bit register loaded with 0 and kept through synthesis, each
+lane's buffer write enable is one gate inside the packer loop
+(``flush_enable``), and the full flag of every lane already exists for the
+stall. The ECO adds a live truncation plane of 4 bits, in which 0 means that no
+plane is stopped, and changes these units:
+
+==================  ===============================================================
+Unit                Change
+==================  ===============================================================
+``lane_packer``     ``flush_enable`` is gated by the lane's stop, so no word of a
+                    stopped plane reaches the buffer
+``plane_lane``      a stopped lane adds no more group lengths to its bit count and
+                    reports the count rounded down to whole words in ``seg_bits``
+``stream_concat``   each record's truncation field loads the live plane at
+                    ``seg_done`` instead of 0
+top                 the live plane is raised from the full flags and cleared at
+                    ``seg_done``, and the buffer-full stall is tied off
+==================  ===============================================================
+
+The 4 cycles from the filling flush to the first stopped group are the flush
+register, the buffer write register and its pointer, the full register and the
+live plane. The live plane is not raised in the cycle of a segment's last
+group or between segments, because a stop that began after the last group
+would drop a word that the record still counts. The live plane is cleared 2
+cycles after the segment's last group, when the next segment's first two
+groups may already be in the packers. Those groups cannot flush, because the
+first three groups of a segment hold at most 56 bits, but their bit counts
+must be kept.
+
+The ECO is made on the routed base database, with the clock tree, power grid,
+macros and every cell outside the change frozen. It may add, remove, resize or
+move at most 400 cells, and its new flops join existing clock leaves and scan
+chains.
+
+Verification
+------------
+
+The reference model takes the revision as a switch (``revision="eco"``, and
+``--revision eco`` on ``model/plane_words.py`` and ``model/generate_cases.py``).
+It codes the ECO bench cases, whose names begin with ``eco_``, as the
+testbench must run them. The testbench holds ``out_ready`` low from reset and
+again from each word with ``out_last``, until the segment coded meanwhile is
+complete, and then sends the waiting segment at the full rate. A hold of 1,000
+cycles from the waiting segment's first word is enough, because a segment is
+coded within about 530 cycles of taking its record. Every segment is then
+coded while the one before it waits in the output, and the fills fall at known
+slots. ``BUDGET`` is the same for every segment of a case, so the cycle in
+which it is written does not matter.
+
+=====================  ===================================================================
+Case                   What it covers
+=====================  ===================================================================
+``eco_rebuild``        plane 3 fills in a segment sent whole and plane 9 in one that the
+                       ceiling also cuts, and the decoder rebuilds both
+``eco_consecutive``    plane 3 fills in four segments in a row
+``eco_waiting``        a truncated segment waits in the second record (review item R3),
+                       and the segment coded meanwhile reaches 244 words of plane 3 and
+                       must start clean
+``eco_budget``         planes 14 and 3 fill under a budget of 250 words, which cuts a
+                       plane after the stopped ones
+``eco_late``           fills at slots 507 and 508, the last that stops a group and the
+                       first that cannot
+``eco_freed``          segments of 8 words, so every waiting segment is freed whole
+``eco_kept``           segments of 9 words, so a waiting segment keeps its words
+=====================  ===================================================================
+
+The model tests decode every ECO case and check it against its input, and
+they check that moving the stop delay, the fill level or the 8 waiting words
+by one changes at least one case. The base cases ``random``, ``zero``,
+``gaps``, ``budget``, ``dark`` and ``refine`` cannot fill a buffer whatever the
+output does, because two segments' words stay below 249 in every lane, so the
+ECO revision must send their streams unchanged. The ``workload`` run fills no
+buffer either, since the base revision runs it without a stall. The runs of
+``dense`` and ``full`` hold ``out_ready`` low and fill buffers, so their
+streams in the ECO revision depend on the output's timing and are not
+predicted. The ECO cases have not yet run on the ECO RTL.

@@ -4,8 +4,8 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from spiht_model import (COLUMNS, LANES, ROWS, UNIT_LAYOUT, UNITS, ZERO_TOP_PLANE, header_words,
-                         lowest_plane)
+from spiht_model import (COLUMNS, LANES, ROWS, UNIT_LAYOUT, UNITS, ZERO_TOP_PLANE, check_revision,
+                         header_words, lowest_plane)
 
 COEFFICIENT = 0
 DESCENDANTS = 1
@@ -114,6 +114,7 @@ class Decoded:
     strip: np.ndarray
     known: np.ndarray
     stops: dict
+    truncation: int = 0
 
 
 def decode_planes(top, planes, lanes=LANES):
@@ -156,19 +157,27 @@ def _unpack(words, count):
     return bits[:count]
 
 
-def decode_segment(words):
+def decode_segment(words, revision="base"):
     """Decode the output words of one segment, header first."""
+    check_revision(revision)
     top = words[0] & 0xF
     truncation = (words[0] >> 4) & 0xF
     low = (words[0] >> 8) & 0xF
     emitted = (words[0] >> 16) & 0xFFFF
     lanes = 15 - low
     head = header_words(lanes)
-    if truncation != 0:
-        raise ValueError(f"truncation plane {truncation} is not used in this revision")
     if emitted != 8 * len(words):
         raise ValueError(f"header gives {emitted} bytes, {8 * len(words)} received")
     lengths = [(words[1 + lane // 4] >> (16 * (lane % 4))) & 0xFFFF for lane in range(lanes)]
+
+    # Check the truncation plane, whose planes hold whole words only
+    if truncation != 0 and revision == "base":
+        raise ValueError(f"truncation plane {truncation} in a base revision header")
+    if truncation != 0 and (top == ZERO_TOP_PLANE or not low <= truncation <= top):
+        raise ValueError(f"truncation plane {truncation} outside the coded planes {top} to {low}")
+    for lane, length in enumerate(lengths):
+        if 14 - lane <= truncation and length % 64 != 0:
+            raise ValueError(f"plane {14 - lane} is truncated but holds {length} bits, not whole words")
 
     # Split the body into planes, the last one possibly cut
     planes = {}
@@ -178,17 +187,19 @@ def decode_segment(words):
         received = words[start:start + size]
         planes[14 - lane] = _unpack(received, min(length, 64 * len(received)))
         start += size
-    return decode_planes(top, planes, lanes)
+    decoded = decode_planes(top, planes, lanes)
+    decoded.truncation = truncation
+    return decoded
 
 
-def decode_stream(stream):
+def decode_stream(stream, revision="base"):
     """Decode (out_last, out_data) words into one result per segment."""
     results = []
     segment = []
     for last, word in stream:
         segment.append(word)
         if last:
-            results.append(decode_segment(segment))
+            results.append(decode_segment(segment, revision))
             segment = []
     if segment:
         raise ValueError("stream ends without out_last")

@@ -10,7 +10,19 @@ ROWS = 8
 COLUMNS = 512
 SEGMENT_WORDS = 512
 UNITS = 64
+SLOTS = 8 * UNITS
 ZERO_TOP_PLANE = 15
+REVISIONS = ("base", "eco")
+
+# A lane is full with fewer than 8 of its 256 buffer words free
+FULL_WORDS = 249
+
+# Cycles from the flush that fills a buffer to the first group whose words are dropped
+STOP_DELAY = 4
+
+# Items of a waiting segment that the concatenator issues while out_ready is low:
+# six in the output queue, one in the output register and one in its skid register
+WAITING_ITEMS = 8
 
 
 def lowest_plane(lanes=LANES):
@@ -23,6 +35,12 @@ def header_words(lanes=LANES):
 
 def clamp_budget(raw, lanes=LANES):
     return min(max(raw & 0xFFF, 8 * header_words(lanes)), CEILING_BYTES)
+
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision must be one of {', '.join(REVISIONS)}, got {revision!r}")
+    return revision
 
 
 # Input words and strip layout
@@ -201,9 +219,9 @@ def pack_bits(bits):
     return [int(word) for word in np.packbits(padded, bitorder="little").view("<u8")]
 
 
-def header(top, lengths, emitted_words, lanes=LANES):
+def header(top, lengths, emitted_words, lanes=LANES, truncation=0):
     words = [0] * header_words(lanes)
-    words[0] = top | (lowest_plane(lanes) << 8) | ((8 * emitted_words) << 16)
+    words[0] = top | (truncation << 4) | (lowest_plane(lanes) << 8) | ((8 * emitted_words) << 16)
     for lane, length in enumerate(lengths):
         words[1 + lane // 4] |= length << (16 * (lane % 4))
     return words
@@ -219,13 +237,72 @@ class SegmentCode:
     group_sizes: list
     header: list
     words: list
+    revision: str = "base"
+    truncation: int = 0
+    stop_slots: list = None
+    written_lengths: list = None
 
     def plane_words(self):
         return [(length + 63) // 64 for length in self.plane_lengths]
 
+    def written_words(self):
+        return [(length + 63) // 64 for length in self.written_lengths]
 
-def encode_segment(segment, budget=CEILING_BYTES, lanes=LANES):
-    """Code one segment. budget=None sends every coded word, which the block itself never does."""
+
+# Buffer-full truncation
+
+def fill_stops(group_sizes, lengths, held, lanes=LANES):
+    """Return the truncation plane and, per lane, the first slot whose words are dropped.
+
+    held gives the words of earlier segments that stay in each buffer while the
+    segment is coded. A lane fills at the full-word flush that brings its used
+    words to FULL_WORDS, and that plane and every lower one drop their words from
+    STOP_DELAY slots later. A fill too late for that leaves the segment whole.
+    """
+    sizes = np.asarray(group_sizes, dtype=np.int64).reshape(lanes, SLOTS)
+    cumulative = np.cumsum(sizes, axis=1)
+
+    # Find the slot of each lane's filling flush. A partial last word is flushed
+    # in slot 511 or after it, too late to stop a group, so only whole words count.
+    fills = []
+    for lane in range(lanes):
+        needed = FULL_WORDS - held[lane]
+        if needed < 1:
+            raise ValueError(f"lane {lane} holds {held[lane]} words, full before its segment starts")
+        if needed <= lengths[lane] // 64:
+            fills.append((int(np.argmax(cumulative[lane] >= 64 * needed)), lane))
+
+    # Apply the fills in order, the highest plane first within a slot
+    plane = 0
+    stops = [None] * lanes
+    for slot, lane in sorted(fills):
+
+        # Skip a lane that a higher plane stopped before it could fill
+        if stops[lane] is not None and slot >= stops[lane]:
+            continue
+        first = slot + STOP_DELAY
+        if first >= SLOTS:
+            continue
+        for lower in range(lane, lanes):
+            if stops[lower] is None:
+                stops[lower] = first
+        plane = max(plane, 14 - lane)
+    return plane, stops
+
+
+def written_length(group_sizes, stop):
+    """Bits a stopped lane wrote: the whole words flushed before its stop slot."""
+    return 64 * (int(np.sum(group_sizes[:stop])) // 64)
+
+
+def encode_segment(segment, budget=CEILING_BYTES, lanes=LANES, revision="base", held=None):
+    """Code one segment. budget=None sends every coded word, which the block itself never does.
+
+    held, in the ECO revision only, gives the words of earlier segments that stay
+    in each lane's buffer while this segment is coded. The base revision stalls
+    instead of truncating, so its stream never depends on it.
+    """
+    check_revision(revision)
     strip = as_strip(segment)
     magnitude = issue_order(strip & 0x7FFF)
     sign = issue_order(strip >> 15)
@@ -244,8 +321,18 @@ def encode_segment(segment, budget=CEILING_BYTES, lanes=LANES):
         group_sizes.append([int(size) for size in sizes.ravel()])
     lengths = [len(bits) for bits in plane_bits]
 
+    # Drop the words written after a buffer fill
+    truncation = 0
+    stops = [None] * lanes
+    written = list(lengths)
+    if revision == "eco":
+        truncation, stops = fill_stops(group_sizes, lengths, held if held is not None else [0] * lanes, lanes)
+        for lane, stop in enumerate(stops):
+            if stop is not None:
+                written[lane] = written_length(group_sizes[lane], stop)
+
     # Concatenate planes from the top down and cut at the budget
-    body = [word for bits in plane_bits for word in pack_bits(bits)]
+    body = [word for bits, length in zip(plane_bits, written) for word in pack_bits(bits[:length])]
     total = header_words(lanes) + len(body)
     if budget is None:
         clamped = None
@@ -253,15 +340,57 @@ def encode_segment(segment, budget=CEILING_BYTES, lanes=LANES):
     else:
         clamped = clamp_budget(budget, lanes)
         emitted = min(total, clamped // 8)
-    head = header(top, lengths, emitted, lanes)
+    head = header(top, written, emitted, lanes, truncation)
     data = (head + body)[:emitted]
     words = [(int(index == emitted - 1), word) for index, word in enumerate(data)]
-    return SegmentCode(top, lanes, clamped, plane_bits, lengths, group_sizes, head, words)
+    return SegmentCode(top, lanes, clamped, plane_bits, lengths, group_sizes, head, words,
+                       revision, truncation, stops, written)
 
 
-def encode_stream(segments, budgets, lanes=LANES):
-    """Code segments back to back and return the output link's (out_last, out_data) words."""
+def waiting_words(code):
+    """Words of a segment that stay in each buffer while it waits with out_ready low.
+
+    The concatenator issues WAITING_ITEMS items of the waiting segment, header
+    first, and frees a lane once its last word is issued, or every lane once the
+    segment's last word is.
+    """
+    words = code.written_words()
+    if len(code.words) <= WAITING_ITEMS:
+        return [0] * code.lanes
+    held = []
+    issued = header_words(code.lanes)
+    for count in words:
+        issued += count
+        held.append(0 if issued <= WAITING_ITEMS else count)
+    return held
+
+
+def encode_stream(segments, budgets, lanes=LANES, revision="base", output="held"):
+    """Code segments back to back and return the output link's (out_last, out_data) words.
+
+    In the ECO revision the stream depends on how long the framer holds
+    out_ready low. With output="held", every segment is coded while the one
+    before it waits whole in the output, out_ready low. With output="open", the
+    segments must be small enough that no buffer can fill whatever the output
+    does, or a ValueError is raised.
+    """
+    check_revision(revision)
+    if output not in ("held", "open"):
+        raise ValueError(f"output must be held or open, got {output!r}")
     stream = []
-    for segment, budget in zip(segments, budgets, strict=True):
-        stream.extend(encode_segment(segment, budget, lanes).words)
+    previous = None
+    for index, (segment, budget) in enumerate(zip(segments, budgets, strict=True)):
+        held = [0] * lanes
+        if revision == "eco" and previous is not None:
+            held = waiting_words(previous) if output == "held" else previous.written_words()
+        code = encode_segment(segment, budget, lanes, revision, held)
+
+        # Without a held output, only a segment that cannot fill a lane has one known stream
+        if revision == "eco" and output == "open":
+            for lane, (before, count) in enumerate(zip(held, code.plane_words())):
+                if before + count >= FULL_WORDS:
+                    raise ValueError(f"segment {index} can fill lane {lane} ({before} + {count} words), "
+                                     "so its stream depends on the output timing")
+        stream.extend(code.words)
+        previous = code
     return stream
