@@ -2,11 +2,11 @@
 
 FLOW = $(MAKE) --no-print-directory -C flow
 
-.PHONY: synth floorplan place report check image ci-place cts grt route fill final eco eco-final \
+.PHONY: synth floorplan place report check image ci-place cts grt route fill final repair repair-final \
   image-final congestion-image power-sources
 
 # Physical flow
-synth floorplan place report check image ci-place cts grt route fill final eco eco-final \
+synth floorplan place report check image ci-place cts grt route fill final repair repair-final \
   image-final congestion-image:
 	$(FLOW) $@
 
@@ -20,9 +20,14 @@ power-sources: floorplan
 
 # Own simulation checks
 include checks/checks.mk
+include tb/tb.mk
+
+# Truncation ECO, RTL side
+include eco/eco.mk
 
 # Continuous integration
 include ci.mk
 
 # Full sign-off, outside continuous integration
 include signoff.mk
+
