@@ -31,3 +31,7 @@ include ci.mk
 # Full sign-off, outside continuous integration
 include signoff.mk
 
+include handoff/handoff.mk
+
+# Layout checks: reserved M7 tracks and the floorplan stack self-test
+include flow/layout_checks.mk

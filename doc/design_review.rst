@@ -38,9 +38,13 @@ R6     medium    0x6000 and 0x5000 at plane 13: the lanes    the broadcast carri
 R7     medium    Dark strip (top plane 9): lanes above it    the maxima builder finds n; lanes above it  bench run dark and the model tests that
                  would code zeros                            write nothing; the header carries it        compare every plane's bit count with a
                                                                                                          list-based SPIHT coder
-R8     medium    13 or 14 lanes overfill a column of plane   at most four plane buffers a column; the    the floorplan script's stack errors (not
-                 buffers; 10 lanes give a core shorter than  floorplan script derives the stacks and     yet seen to fail) and the CI floorplan
-                 a bank stack                                stops when they don't fit                   check, seen to fail on a rotated memory
+R8     medium    13 or 14 lanes overfill a column of plane   at most four plane buffers a column; the    make check-stacks-selftest, on copies of
+                 buffers; 10 lanes give a core shorter than  floorplan script derives the stacks and     run 7's floorplan: the floorplan script
+                 a bank stack                                stops when they don't fit                   stops on a core with room for three plane
+                                                                                                         buffers a column and on 17 lanes
+                                                                                                         (FLW-0905), and on a core shorter than a
+                                                                                                         bank (FLW-0903). The CI floorplan check
+                                                                                                         was seen to fail on a rotated memory
 R9     medium    The cell setting of 96,000 admits three     none needed: the setting is a ceiling; the  run 2 of the runs table: 46,213 cells at
                  times the planned size                      size is met by choosing LANES               14 lanes
 R10    medium    A minimum-width M7 line carrying a strip's  M7 serves only as short feeds from the M8   open: run 7's IR check with feeds at the
@@ -67,7 +71,11 @@ S3     medium    ECO truncation: plane 10 loses a            a plane stops decod
                  coefficient's significance while plane 9    whose bits are missing, and a lower plane   staggered plane endings
                  keeps its refinement bit, which a decoder   never uses a coefficient or set cut above
                  misreads
-S4     medium    Extraction sees the reserved M7 tracks      no signal routes on M7, so no block wire    open until routing: the layer rule is in
-                 empty, while the top's buses switch there   runs beside a reserved track                the specification and the integration
-                 beside every M7 signal                                                                  notes
+S4     medium    Extraction sees the reserved M7 tracks      no signal routes on M7, so no block wire    make check-m7 finds no signal or clock
+                 empty, while the top's buses switch there   runs beside a reserved track                wire, via or pin on M7 in run 7. With the
+                 beside every M7 signal                                                                  top's wires drawn on every reserved track,
+                                                                                                         setup at SS in func loses 3.9 ps (to -24.9
+                                                                                                         ps), hold changes by -2.0 to +3.3 ps, and
+                                                                                                         no endpoint newly fails (record
+                                                                                                         r08_m7_tracks.rst)
 =====  ========  ==========================================  ==========================================  ==========================================
