@@ -6,6 +6,70 @@ These notes tell you what the chip level must provide to ``spiht_enc`` and
 what the block assumes of its surroundings. The ports and registers are in the
 interface description.
 
+Hand-off views
+==============
+
+Each revision of the block reaches the chip as the views that ``make
+handoff`` writes from the revision's final database (``handoff/README.md``).
+The small views are kept in ``handoff/spiht_enc/`` and
+``handoff/spiht_enc_eco/``. The GDS, the netlist and the SPEF files stay in
+``build/handoff/`` and are rebuilt by the same target. Each revision's
+``manifest.txt`` names the run and commit that the views came from and gives
+the SHA-256 of every view, the large ones included. Take the views of one
+manifest together.
+
+===============================  ==================================================
+View                             Use
+===============================  ==================================================
+``REVISION.lef``                 placement and routing at the chip
+``REVISION_SS.lib``, ``_TT``,    the block as one cell, in functional mode
+``_FF``
+``REVISION.v``, ``_SS.spef``,    flat chip timing
+``_TT.spef``, ``_FF.spef``
+``REVISION.gds``                 the chip's layout
+``REVISION_func.sdc``,           the block's budgets and exceptions in each mode
+``_shift.sdc``
+``REVISION_pins.csv``            pin name, direction, edge, layer and centre
+``REVISION_margins.csv``         worst interface slack at each corner
+===============================  ==================================================
+
+Placement
+=========
+
+The die is 291.60 x 195.21 um. The signal pins are on three edges, and the
+north edge has none.
+
+=====  =====  ==================================================  ======================
+Edge   Layer  Ports                                               Span (um)
+=====  =====  ==================================================  ======================
+west   M6     ``in_data``, ``in_valid``, ``in_ready`` (130 pins)  y 109.58 to 147.98
+east   M6     ``out_data``, ``out_valid``, ``out_last``,          y 128.40 to 148.62
+              ``out_ready`` (67 pins)
+south  M5     ``axi_*``, ``clk``, ``aclk``, ``rst_n``,            x 0.78 to 270.44
+              ``aresetn``, ``scan_*`` (127 pins)
+=====  =====  ==================================================  ======================
+
+The chip carries two copies. Place each one in R0 or in MX (mirrored about
+the x axis), which the abstract allows with ``SYMMETRY X``. In both, the input
+from the wavelet neighbor faces west and the stream to the framer faces east.
+Only the AXI, clock, reset and scan pins change edge.
+
+===========  ===========  ==========  ============================  ===============================
+Orientation  ``in_*``     ``out_*``   AXI, clocks, resets, scan     Lower-left corner (um)
+===========  ===========  ==========  ============================  ===============================
+R0           west         east        south                         x = 0.192 n, y = 0.064 m
+MX           west         east        north                         x = 0.192 n, y = 0.064 m + 0.022
+===========  ===========  ==========  ============================  ===============================
+
+The corner positions assume that the chip lays out its tracks as the platform
+does (M5 from 0.012 um at a pitch of 0.048 um, M6 and M7 from 0.016 um at
+0.064 um) and reserves every third M7 track from its first. They put the
+copy's M5 and M6 pins on the chip's tracks and its reserved M7 tracks on the
+chip's reserved ones. Don't use MY or R180. The die width is not a whole
+number of M7 pitches, so a copy mirrored about the y axis can have either its
+reserved M7 tracks or its M5 pins on the chip's tracks, never both. The
+layers' fixed directions rule out the rotations by 90 degrees.
+
 Clocks
 ======
 
@@ -34,7 +98,34 @@ registers: 400 ps for ``in_*``, 500 ps for ``out_*`` (both on ``clk``) and
 Inside the block, the two trees are balanced to each other. The mean insertion
 delays of ``clk`` and ``aclk`` at their port registers differ by at most 20 ps
 at each corner, so you can drive both pins from one balanced point of the
-chip's tree. ``make check-clock`` measures this on a database.
+chip's tree. ``make check-clock`` measures this on a database. In run 7 the
+two means were 42.3 ps apart at SS and 16.6 ps at FF, so the block does not
+meet this yet at SS.
+
+Insertion delay
+---------------
+
+The table gives the latency from an ideal edge at each clock pin to the
+registers, on run 7's final database (commit ``1083fed``), as ``make
+check-liberty`` prints it. Earliest and latest are over every register clock
+pin, the SRAMs' included, and equal the Liberty's ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs. The mean is over the flip-flops, 11,225 on
+``clk`` and 127 on ``aclk``. The figures are nominal delays without derates.
+Your driver's delay and the slope that it gives the pin come on top. Sign-off,
+which drives the pins through the SDC's ``BUFx4_ASAP7_75t_R`` and derates the
+cells, read a mean arrival of 405.3 ps on ``clk`` and 438.4 ps on ``aclk`` at
+SS in run 7.
+
+===  ======  ========  =============  =========  =============
+Run  Corner  Clock     Earliest (ps)  Mean (ps)  Latest (ps)
+===  ======  ========  =============  =========  =============
+7    SS      ``clk``   319.9          371.2      511.5
+7    SS      ``aclk``  388.8          402.3      418.4
+7    TT      ``clk``   248.9          283.9      408.5
+7    TT      ``aclk``  290.3          300.0      311.3
+7    FF      ``clk``   207.0          234.7      352.5
+7    FF      ``aclk``  234.8          242.3      250.9
+===  ======  ========  =============  =========  =============
 
 Resets
 ======
@@ -45,13 +136,27 @@ effect at the second rising edge of that domain's clock. Hold a reset low for
 at least three cycles of its clock. Either reset can be used alone while the
 other domain runs. The specification describes what each one drops.
 
+The block's constraints bound each reset pin to 500 ps from the pin to the
+synchronizer's first stage, without clock latency, and check no hold there.
+The Liberty views carry a setup arc from each reset pin to its clock, which
+is the first stage's own check. Bound the chip's reset paths as the block's
+SDC does rather than by that arc.
+
 Reserved M7 tracks
 ==================
 
 Every third M7 track of the block's track grid, counted from the first track
-at the die's south edge, belongs to the top level for the sensor and DRAM buses
-that cross the block. The block keeps these tracks free of wires, straps and
-pins. Its own M7 shapes are minimum-width supply straps on the tracks between.
+at the die's west edge, belongs to the top level for the sensor and DRAM buses
+that cross the block. M7 runs north to south. The block keeps these tracks free
+of wires, straps and pins. Its own M7 shapes are minimum-width supply straps on
+the tracks between.
+
+In the block's own coordinates, the M7 tracks lie at x = 0.016 + 0.064 k um
+(k = 0 to 4555), and track k is reserved when k is a multiple of 3. That gives
+1,519 reserved tracks, from x = 0.016 um to x = 291.472 um. The abstract's M7
+obstruction comes in 1,519 pieces between them, each kept 0.032 um from a
+reserved track, so a minimum-width wire centred on a reserved track keeps its
+spacing to the block.
 
 The block routes no signal on M7. A signal on a free M7 track would run beside
 a reserved track for its whole length, next to a top-level bus that switches
@@ -60,6 +165,13 @@ With signals on M2 to M6 only, the coupling to the top's buses is through the
 M7 supply straps and the vertical distance, and the timing signed off here
 holds on the chip.
 
+The block's extraction, its SPEF files included, takes every reserved track as
+empty and nothing above M7. With the top's wires drawn on every reserved track
+of run 7's database, setup at SS in ``func`` lost 3.9 ps and hold moved by
+-2.0 to +3.3 ps, because M7 crosses the M6 wires at right angles (runs record
+``r08_m7_tracks.rst``). Flat chip timing with the block's SPEF does not
+include this.
+
 Power
 =====
 
@@ -67,14 +179,21 @@ The block's supply pins are its M7 straps. The top's M8 and M9 straps come
 from above. For the block's IR-drop analysis, the top's M8 grid is taken as one
 VDD and one VSS strap every 21.6 um, and the feed points are the crossings of
 those straps with the block's M7 straps. The first VDD strap lies 5.4 um above
-the die's south edge and each VSS strap 10.8 um above its VDD strap, which
-gives 972 feed points a rail (``signoff/power_sources.toml``, written by ``make
-power-sources`` from the floorplan). The block is held to a static drop of
-3% per rail on that model. Each 256x128 SRAM counts 8 mW and each 256x64 5 mW.
-The top must budget its own grid's drop on top of the block's. In run 7 the
-block's worst static drop was 3.47% on VDD and 4.06% on VSS, both at SRAM
-supply pins, so the block does not meet its 3% yet; its standard cells stayed
+the die's south edge and each VSS strap 10.8 um above its VDD strap. In run 7
+this gave 972 feed points a rail (``signoff/power_sources.toml``, written by
+``make power-sources`` from the floorplan). The block is held to a static drop
+of 3% per rail on that model. Each 256x128 SRAM counts 8 mW and each 256x64
+5 mW. The top must budget its own grid's drop on top of the block's. In run 7
+the block's worst static drop was 3.47% on VDD and 4.06% on VSS, both at SRAM
+supply pins, so the block does not meet its 3% yet. Its standard cells stayed
 under 1.2%.
+
+For a copy in MX, the modelled straps lie 17.01 um (VDD) and 6.21 um (VSS)
+above the copy's lower edge, in steps of 21.6 um. One chip M8 grid with the
+corner positions under Placement matches the model exactly for one of the two
+orientations. The other copy then sees the M8 straps 0.016 um from the
+modelled positions, which is small against the strap pitch, and the block's
+drop has not been analysed for that offset.
 
 Output flow control
 ===================
@@ -87,3 +206,119 @@ all-zero data and 352 cycles after it on dense data, where the top plane's
 buffer fills first (bench runs ``zero_stall`` and ``dense_stall``). These are
 measured cases, not a bound: the shortest stall that reaches the input over all
 data has not been derived.
+
+In the ECO revision, ``out_ready`` may also stay low for any length of time,
+but a full plane buffer no longer stalls the input. While a segment waits for
+the output, the segment coded behind it is truncated if the two segments' words
+in one lane reach 249, and ``in_ready`` falls only once both bank pairs hold
+segments that wait. The bench figures above are the base revision's. The
+specification gives the rule under ECO revision (Flow control).
+
+Timing at the chip
+==================
+
+Time the chip flat with the block's netlist and the SPEF of each corner, or
+with the block as one cell from its Liberty views. ASAP7 has one set of
+extraction rules, so the three SPEF files hold the same parasitics, and the
+corners differ in their cell views alone: SS at 0.63 V and 100 C, TT at 0.70 V
+and 25 C, FF at 0.77 V and 0 C. The SRAMs have a typical view only, which every
+corner reads, and the block's constraints derate them by 10%.
+
+Liberty views
+-------------
+
+Each Liberty view holds the functional mode at one corner: a setup and a hold
+arc from each input to its clock, a clock-to-output arc with a load table on
+each output, and the clock tree arcs of ``clk`` and ``aclk``. The arcs are
+nominal delays from an ideal edge at each pin, without derates, uncertainty,
+outside drivers or loads. Apply the chip's own derates and uncertainty to the
+block's cell. ``scan_en`` has no arc, because the mode holds it at 0. The arcs
+of the reset and scan pins are the clocked checks of their first and last
+registers, while the functional constraints bound these pins by
+``set_max_delay`` alone.
+
+``make check-liberty`` times the block again at each corner and holds every
+arc to its own timing within 1 ps. In run 7 all three corners passed, each
+with 712 setup and hold arcs, 228 clock-to-output arcs and 8 clock tree arcs.
+
+The views have two limits, which the check measures without judging them.
+The clock-to-output arcs leave out the resistance of the wire from each output
+buffer to its pin, so under a load the block's output is later than its arc.
+They also keep only the latest path. ``in_ready``, ``out_valid`` and the AXI
+ready outputs pass a reset gate, whose path from the reset synchronizer is
+the latest, and the handshake flop's own path is much earlier. Time hold on
+paths from the block's outputs flat, or take the figures below off the arcs.
+
+=============  =========================================  ===============================================
+Outputs        Later than the arc under 10 fF (ps),       Earliest path before the arc (ps),
+               SS / TT / FF                               SS / TT / FF
+=============  =========================================  ===============================================
+``in_ready``   1.5 / 1.4 / 1.4                            205.9 / 162.1 / 136.3
+``out_*``      11.5 / 13.4 / 15.0 (``out_data[6]``)       99.9 / 85.7 / 79.6 (``out_valid``)
+``axi_*``      1.8 / 1.7 / 1.6                            72.7 / 49.1 / 38.2
+``scan_out``   21.3 / 24.1 / 25.9 (``scan_out[1]``)       29.8 / 21.5 / 16.3
+=============  =========================================  ===============================================
+
+Interface slack
+---------------
+
+``REVISION_margins.csv`` gives the worst slack of the port paths against the
+functional budgets, with the constraints' drivers, loads and derates. Hold is
+checked against a budget of 0 ps after the mean arrival. In flat timing the
+chip's own paths replace the budgets, and these figures are what the block
+leaves them. The table gives run 7's figures in ps.
+
+===================  ======  =====  =====  =====
+Ports                Check   SS     TT     FF
+===================  ======  =====  =====  =====
+``in_*`` inputs      setup   332.0  408.2  410.6
+``in_*`` inputs      hold    22.5   7.5    34.5
+``in_ready``         setup   148.4  254.9  355.6
+``in_ready``         hold    182.7  131.2  62.9
+``out_ready``        setup   62.0   189.5  219.5
+``out_ready``        hold    31.8   12.6   35.5
+``out_*`` outputs    setup   112.2  218.1  294.9
+``out_*`` outputs    hold    102.2  76.2   23.8
+``axi_*`` inputs     setup   687.0  777.4  825.2
+``axi_*`` inputs     hold    50.4   29.1   13.5
+``axi_*`` outputs    setup   756.1  819.3  855.6
+``axi_*`` outputs    hold    88.5   60.4   43.5
+===================  ======  =====  =====  =====
+
+The tightest are the input hold figures, 7.5 ps at ``in_valid`` and 12.6 ps at
+``out_ready`` at TT, and the setup of ``out_ready`` at SS, whose path ends at
+the enable of the output stage's clock gate.
+
+Margin inside the block
+-----------------------
+
+Run 7 leaves no margin inside the block. Setup misses by 21.0 ps at SS and
+hold by 11.5 ps at SS and 13.2 ps at FF in ``func`` (README, open items).
+The block's own constraints carry 30 ps of setup and 8 ps of hold uncertainty,
+and 20 ps more between ``clk`` and ``aclk``. A flat chip run with the same
+uncertainty reads the block's internal paths as the block's own run does,
+less what the chip's real clock edges at the pins and its buses on the
+reserved M7 tracks take (3.9 ps of setup at SS in run 7). A chip run with a
+smaller uncertainty gains the difference.
+
+Revisions
+=========
+
+The base revision ``spiht_enc`` and the ECO revision ``spiht_enc_eco`` have
+the same ports, outline, pins, layers and constraints. The ECO is made on the
+routed base database, with the clock tree, power grid and macros frozen
+(specification, ECO revision). The two pin lists that ``make handoff`` writes
+must be equal, and you can place either revision in the same spot.
+
+You see two differences at the pins, which the interface description gives
+under ECO revision. ``in_ready`` never falls for a full plane buffer, and a
+segment in which a buffer filled is sent truncated, with the truncation plane
+in bits 7 to 4 of header word 0.
+
+The timing differs too. The ECO ties off the buffer-full stall in the logic
+behind ``in_ready``, adds the live truncation plane, gates every lane's buffer
+writes and feeds the header field, and its repair adds and resizes cells.
+Use each revision's own Liberty, netlist and SPEF, and never mix the views of
+two manifests. The ECO revision has no routed database yet, so its views and
+figures are still to come. Write them with ``make handoff
+REVISION=spiht_enc_eco`` once it has one.
