@@ -6,8 +6,9 @@ PLACED_DB = build/flow/results/asap7/spiht_enc/base/3_place.odb
 .PHONY: test test-model test-function test-early check-sources check-placed
 
 # Everything that continuous integration runs
-test: test-model test-function check-trace check-trace-eco check-latency check-xprop check-mask \
-  check-packer test-early check-mix check-sources check-scan check-placed check-stacks-selftest
+test: test-model test-function tb-cases-check tb-timing-check tb-eco tb-eco-timing-check \
+  check-trace check-trace-eco check-latency check-xprop check-mask check-packer test-early check-mix \
+  check-sources check-scan check-placed check-stacks-selftest
 
 # Reference model and the generated bench cases
 test-model:

@@ -47,6 +47,7 @@
       "tb/models/ICGx1_ASAP7_75t_R.v",
       "tb/axi_lite_master.sv",
       "tb/stream_checker.sv",
+      "tb/port_timing.sv",
       "tb/spiht_enc_tb.sv"
     ],
     "inc": [],

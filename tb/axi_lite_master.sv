@@ -90,7 +90,9 @@ module axi_lite_master (
   // General transfer: an optional write and an optional read, each channel
   // offered after its own delay in aclk cycles. A ready rises only after its
   // response has been held for response_delay cycles. A transfer stops once
-  // the synchronized bus reset gates the ports, because the slave drops it.
+  // the synchronized bus reset gates the ports after the slave has taken one
+  // of its requests, because the slave drops it. A request not yet taken is
+  // offered until the ports open.
   task automatic transfer(
     input bit          do_write,
     input logic [11:0] write_address,
@@ -145,7 +147,9 @@ module axi_lite_master (
       @(posedge aclk);
       step++;
       if (gated_next) begin
-        aborted = 1'b1;
+        if ((do_write && (address_taken || data_taken)) || (do_read && read_address_taken)) begin
+          aborted = 1'b1;
+        end
       end else begin
         if (axi_awvalid && axi_awready === 1'b1) begin
           address_taken = 1'b1;
@@ -205,7 +209,9 @@ module axi_lite_master (
     input logic [1:0]  expected_response
   );
     transfer(1'b1, address, value, strobe, 0, 0, 1'b0, 12'h0, 0, 0);
-    if (!aborted && write_response !== expected_response) begin
+    if (aborted) begin
+      fail($sformatf("write of 0x%08h at 0x%03h dropped by the bus reset", value, address));
+    end else if (write_response !== expected_response) begin
       fail($sformatf("write of 0x%08h at 0x%03h answered %b, expected %b", value, address, write_response, expected_response));
     end
   endtask
@@ -216,7 +222,9 @@ module axi_lite_master (
     input logic [1:0]  expected_response
   );
     transfer(1'b0, 12'h0, 32'h0, 4'h0, 0, 0, 1'b1, address, 0, 0);
-    if (!aborted && (read_data !== expected_value || read_response !== expected_response)) begin
+    if (aborted) begin
+      fail($sformatf("read at 0x%03h dropped by the bus reset", address));
+    end else if (read_data !== expected_value || read_response !== expected_response) begin
       fail($sformatf("read at 0x%03h returned 0x%08h %b, expected 0x%08h %b",
                      address, read_data, read_response, expected_value, expected_response));
     end

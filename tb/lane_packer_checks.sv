@@ -15,11 +15,18 @@
 // line printed at the end gives the bits that the mask did hide (only bits 0
 // to 19 can be: bits of a carry wrap to at most bit 18, and a group taken
 // while a partial word waits reaches at most bit 19).
+//
+// Bit 19 can be hidden only while a partial word waits, when the mask keeps
+// the whole group register out of the flushed word, valid or not. The register
+// then holds the next segment's slot 0 or the last group held over, slot 7,
+// at most 18 bits each, so no run can hide bit 19. The check below tests that
+// limit, which lane_packer_mask.sby assumes for its bit 19 proof.
 
 module lane_packer_checks (
   input logic        clk,
   input logic        reset,
   input logic        group_valid,
+  input logic [19:0] group_bits,
   input logic        flush_enable,
   input logic [5:0]  fill,
   input logic        pending,
@@ -63,6 +70,9 @@ module lane_packer_checks (
       if (hidden[39]) begin
         $error("%m: open_mask[39] hides a rotated bit at fill %0d, pending %0d", fill, pending);
       end
+      if (pending && group_bits[19:18] != 2'b00) begin
+        $error("%m: group register holds bits above 17 (%05h) while a partial word waits", group_bits);
+      end
       if (group_valid || flush_enable) begin
         hidden_seen <= hidden_seen | hidden;
       end
@@ -83,6 +93,7 @@ bind lane_packer lane_packer_checks u_checks (
   .clk          (clk),
   .reset        (reset),
   .group_valid  (group_valid),
+  .group_bits   (group_bits),
   .flush_enable (flush_enable),
   .fill         (fill),
   .pending      (pending),

@@ -15,6 +15,14 @@ module spiht_enc_tb;
   localparam int STALL_CYCLES = 3000;
   localparam int NEVER = 1000000;
 
+  // The eco cases are coded with out_ready held low this long, so that every
+  // segment is coded while the one before it waits in the output
+  localparam int HOLD_CYCLES = 2000;
+
+  // Cycles from the first input word to a reset in eco_consecutive's segment 1
+  // after it stopped plane 3 (about 1,470) and before it ends (about 1,550)
+  localparam int TRUNCATION_CYCLES = 1500;
+
   localparam logic [11:0] ID_OFFSET = 12'h000;
   localparam logic [11:0] PARAMS_OFFSET = 12'h004;
   localparam logic [11:0] BUDGET_OFFSET = 12'h008;
@@ -67,16 +75,21 @@ module spiht_enc_tb;
   logic [7:0]   scan_out;
 
   // Test settings
+  string revision = "base";
   string test_name = "";
-  string case_name = "";
+  string case_names [$];
   bit    budget_schedule = 1'b0;
   bit    measure_rate = 1'b0;
   bit    source_gaps = 1'b0;
   bit    expect_input_stall = 1'b0;
   bit    core_reset_test = 1'b0;
   bit    bus_reset_test = 1'b0;
+  bit    budget_once = 1'b0;
+  bit    reset_in_truncation = 1'b0;
+  bit    record_timing = 1'b0;
   int    ready_percent = 100;
   int    stall_cycles = 0;
+  int    hold_cycles = 0;
   int    errors = 0;
 
   // Input words, budgets and source state
@@ -98,6 +111,9 @@ module spiht_enc_tb;
   int unsigned  release_cycle = 0;
   logic [3:0]   core_history = 4'b0000;
   bit           ready_seen = 1'b0;
+
+  // Draws for the source gaps, free of $urandom so that every start and netlist sees one pattern
+  logic [31:0]  gap_state = 32'h6A09_E667;
 
   spiht_enc dut (
     .clk         (clk),
@@ -157,15 +173,26 @@ module spiht_enc_tb;
   );
 
   stream_checker u_checker (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .cycle         (cycle),
-    .ready_percent (ready_percent),
-    .stall_cycles  (stall_cycles),
-    .out_data      (out_data),
-    .out_valid     (out_valid),
-    .out_last      (out_last),
-    .out_ready     (out_ready)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cycle            (cycle),
+    .ready_percent    (ready_percent),
+    .stall_cycles     (stall_cycles),
+    .hold_cycles      (hold_cycles),
+    .taken_count      (taken_count),
+    .first_take_cycle (first_take_cycle),
+    .out_data         (out_data),
+    .out_valid        (out_valid),
+    .out_last         (out_last),
+    .out_ready        (out_ready)
+  );
+
+  port_timing u_timing (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cycle     (cycle),
+    .in_ready  (in_ready),
+    .out_valid (out_valid)
   );
 
   // Generate both clocks from one process, aclk rising with every other clk edge
@@ -198,7 +225,7 @@ module spiht_enc_tb;
   end
 
   function automatic int total_errors();
-    return errors + u_axi.errors + u_checker.errors;
+    return errors + u_axi.errors + u_checker.errors + u_timing.errors;
   endfunction
 
   task automatic fail(input string message);
@@ -207,6 +234,18 @@ module spiht_enc_tb;
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
     end
   endtask
+
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] result;
+    result = value ^ (value << 13);
+    result = result ^ (result >> 17);
+    return result ^ (result << 5);
+  endfunction
+
+  function automatic int draw_percent();
+    gap_state = xorshift(gap_state);
+    return int'((32'(gap_state[31:16]) * 32'd100) >> 16);
+  endfunction
 
   function automatic logic [31:0] clamp(input logic [31:0] value);
     if (value[11:0] < 12'(FLOOR_BYTES)) begin
@@ -254,7 +293,7 @@ module spiht_enc_tb;
     end
     if (!gated && in_valid && in_ready === 1'b0) begin
       in_ready_low_cycles++;
-      if (u_checker.stall_phase == 1 && !stall_fall_seen) begin
+      if ((u_checker.stall_phase == 1 || hold_cycles > 0) && core_history[3:1] == 3'b111 && !stall_fall_seen) begin
         stall_fall_seen = 1'b1;
         stall_fall_cycle = cycle;
         words_at_stall_fall = taken_count;
@@ -272,9 +311,9 @@ module spiht_enc_tb;
 
     if (source_gaps) begin
       if (source_burst) begin
-        source_burst = $urandom_range(99) >= 12;
+        source_burst = draw_percent() >= 12;
       end else begin
-        source_burst = $urandom_range(99) < 28;
+        source_burst = draw_percent() < 28;
       end
     end
     if (source_enable && input_index < input_count && source_burst) begin
@@ -289,71 +328,98 @@ module spiht_enc_tb;
   // Test selection
   task automatic configure();
     if (test_name == "workload") begin
-      case_name = "workload";
+      case_names = '{"workload"};
       budget_schedule = 1'b1;
       measure_rate = 1'b1;
     end else if (test_name == "random") begin
-      case_name = "random";
+      case_names = '{"random"};
       budget_schedule = 1'b1;
     end else if (test_name == "zero_stall") begin
-      case_name = "zero";
+      case_names = '{"zero"};
       budget_schedule = 1'b1;
       stall_cycles = STALL_CYCLES;
     end else if (test_name == "dense_stall") begin
-      case_name = "dense";
+      case_names = '{"dense"};
       budget_schedule = 1'b1;
       stall_cycles = STALL_CYCLES;
     end else if (test_name == "gaps") begin
-      case_name = "gaps";
+      case_names = '{"gaps"};
       budget_schedule = 1'b1;
       source_gaps = 1'b1;
       ready_percent = 70;
     end else if (test_name == "full") begin
-      case_name = "full";
+      // Sweep the plane-14 fill over 32 slots, then fill every other lane in turn
+      case_names = '{"full", "plane_fill"};
       budget_schedule = 1'b1;
       ready_percent = 20;
       expect_input_stall = 1'b1;
     end else if (test_name == "budget" || test_name == "dark" || test_name == "refine") begin
-      case_name = test_name;
+      case_names = '{test_name};
       budget_schedule = 1'b1;
     end else if (test_name == "reset_core") begin
-      case_name = "random";
+      case_names = '{"random"};
       core_reset_test = 1'b1;
     end else if (test_name == "reset_bus") begin
-      case_name = "random";
+      case_names = '{"random"};
       bus_reset_test = 1'b1;
+    end else if (test_name == "eco_reset_core" || test_name == "eco_reset_bus") begin
+      case_names = '{"eco_consecutive"};
+      hold_cycles = HOLD_CYCLES;
+      budget_once = 1'b1;
+      core_reset_test = test_name == "eco_reset_core";
+      bus_reset_test = test_name == "eco_reset_bus";
+      reset_in_truncation = 1'b1;
+    end else if (test_name.substr(0, 3) == "eco_") begin
+      case_names = '{test_name};
+      hold_cycles = HOLD_CYCLES;
+      budget_once = 1'b1;
     end else if (test_name != "axi") begin
       fail($sformatf("unknown test '%s'", test_name));
     end
+
+    // Keep each revision to the runs whose streams its model gives
+    if (revision == "base" && test_name.substr(0, 3) == "eco_") begin
+      fail($sformatf("test %s runs in the eco revision only", test_name));
+    end
+    if (revision == "eco" && (test_name == "dense_stall" || test_name == "full")) begin
+      fail($sformatf("%s fills plane buffers at times that the eco model does not predict", test_name));
+    end
   endtask
 
-  task automatic load_case();
+  // Append one case's input words, budgets and expected stream
+  task automatic load_case(input string name);
     string stem;
+    int first_word;
+    int first_budget;
 
-    stem = {"tests/cases/", case_name};
+    stem = {"tests/cases/", name};
     u_checker.load_expected({stem, ".out.hex"});
 
-    for (int index = 0; index < MAX_WORDS; index++) begin
-      input_words[index] = {4'h8, 128'h0};
+    if (input_count == 0) begin
+      for (int index = 0; index < MAX_WORDS; index++) begin
+        input_words[index] = {4'h8, 128'h0};
+      end
+      for (int index = 0; index < MAX_SEGMENTS; index++) begin
+        budgets[index] = 16'h8000;
+      end
     end
-    $readmemh({stem, ".in.hex"}, input_words);
-    input_count = 0;
+
+    first_word = input_count;
+    $readmemh({stem, ".in.hex"}, input_words, first_word);
     while (input_count < MAX_WORDS && input_words[input_count][131:128] == 4'h0) begin
       input_count++;
     end
 
-    for (int index = 0; index < MAX_SEGMENTS; index++) begin
-      budgets[index] = 16'h8000;
-    end
-    $readmemh({stem, ".budget.hex"}, budgets);
-    budget_count = 0;
+    first_budget = budget_count;
+    $readmemh({stem, ".budget.hex"}, budgets, first_budget);
     while (budget_count < MAX_SEGMENTS && budgets[budget_count][15:12] == 4'h0) begin
       budget_count++;
     end
 
     if (input_count != SEGMENT_WORDS * u_checker.expected_segments || budget_count != u_checker.expected_segments) begin
       fail($sformatf("case %s: %0d input words and %0d budgets for %0d segments",
-                     case_name, input_count, budget_count, u_checker.expected_segments));
+                     name, input_count - first_word, budget_count - first_budget,
+                     u_checker.expected_segments));
     end
   endtask
 
@@ -368,6 +434,14 @@ module spiht_enc_tb;
     end
   endtask
 
+  // Wait until segment 1 of eco_consecutive is being cut
+  task automatic wait_into_truncation();
+    do begin
+      @(posedge clk);
+    end while (!(taken_count > 0 && cycle >= first_take_cycle + TRUNCATION_CYCLES));
+    $display("%0d cycles after the first input word, in segment 1's truncation", cycle - first_take_cycle);
+  endtask
+
   // Core reset in mid-traffic, with an AXI read while the core is held
   task automatic run_core_reset();
     int trigger;
@@ -375,9 +449,13 @@ module spiht_enc_tb;
     bit offered;
 
     trigger = u_checker.segment_length[0] + u_checker.segment_length[1] / 2;
-    do begin
-      @(posedge clk);
-    end while (!(u_checker.words_seen >= trigger && out_valid === 1'b1 && in_valid === 1'b1));
+    if (reset_in_truncation) begin
+      wait_into_truncation();
+    end else begin
+      do begin
+        @(posedge clk);
+      end while (!(u_checker.words_seen >= trigger && out_valid === 1'b1 && in_valid === 1'b1));
+    end
     #(quarter * 1ns);
     rst_n = 1'b0;
     fall_cycle = cycle;
@@ -413,8 +491,12 @@ module spiht_enc_tb;
     int trigger;
 
     trigger = u_checker.segment_length[0] + u_checker.segment_length[1] / 2;
-    while (u_checker.words_seen < trigger) begin
-      @(posedge clk);
+    if (reset_in_truncation) begin
+      wait_into_truncation();
+    end else begin
+      while (u_checker.words_seen < trigger) begin
+        @(posedge clk);
+      end
     end
     fork
       u_axi.transfer(1'b1, BUDGET_OFFSET, 32'(CEILING_BYTES), 4'hF, 0, 0, 1'b1, ID_OFFSET, 0, NEVER);
@@ -454,9 +536,18 @@ module spiht_enc_tb;
     int segments;
 
     segments = u_checker.expected_segments;
-    if (budget_schedule) begin
+    if (budget_schedule || budget_once) begin
       u_axi.write_register(BUDGET_OFFSET, {16'h0, budgets[0]}, 4'hF, OKAY);
       u_axi.read_register(BUDGET_OFFSET, clamp({16'h0, budgets[0]}), OKAY);
+    end
+
+    // The eco cases are coded with BUDGET set once
+    if (budget_once) begin
+      for (int segment = 1; segment < budget_count; segment++) begin
+        if (budgets[segment] != budgets[0]) begin
+          fail($sformatf("segment %0d's budget differs from the first, which is set once", segment));
+        end
+      end
     end
     @(posedge clk);
     #(quarter * 1ns);
@@ -512,12 +603,15 @@ module spiht_enc_tb;
         fail("in_ready did not fall while out_ready was low");
       end else begin
         $display("FIGURE %s_in_ready_cycles %0d", test_name, stall_fall_cycle - 1 - u_checker.stall_start_cycle);
-        $display("in_ready fell at cycle %0d after %0d words", stall_fall_cycle - 1, words_at_stall_fall);
+      end
+    end
+    if (stall_fall_seen) begin
+      $display("in_ready fell at cycle %0d after %0d words", stall_fall_cycle - 1, words_at_stall_fall);
 
-        // With no plane coded, only the two records and both bank pairs stop the input
-        if (case_name == "zero" && words_at_stall_fall < 4 * SEGMENT_WORDS) begin
-          fail($sformatf("in_ready fell after %0d words, before both bank pairs were full", words_at_stall_fall));
-        end
+      // With no plane coded, or with no stall on a full buffer, only the two
+      // records and both bank pairs stop the input
+      if ((case_names[0] == "zero" || revision == "eco") && words_at_stall_fall < 4 * SEGMENT_WORDS) begin
+        fail($sformatf("in_ready fell after %0d words, before both bank pairs were full", words_at_stall_fall));
       end
     end
     if (expect_input_stall) begin
@@ -622,11 +716,20 @@ module spiht_enc_tb;
 
     // Read and write of BUDGET in one cycle: the read returns the old value.
     // The slave's ready outputs decide when each request is taken, so offer
-    // both together from a few starting phases until they meet.
+    // both together from a few starting phases until they meet. Each ready
+    // toggles while its channel is idle, so a read between attempts, with its
+    // response held a cycle longer each time, moves the read channel's phase
+    // against the write channel's.
     $display("registers: read and write in one cycle");
     value = 32'd702;
     together = 1'b0;
     for (int attempt = 0; attempt < 8 && !together; attempt++) begin
+      if (attempt > 0) begin
+        u_axi.transfer(1'b0, 12'h0, 32'h0, 4'h0, 0, 0, 1'b1, BUDGET_OFFSET, 0, attempt);
+        if (u_axi.aborted || u_axi.read_data !== value) begin
+          fail($sformatf("read of BUDGET between attempts returned 0x%08h, expected 0x%08h", u_axi.read_data, value));
+        end
+      end
       u_axi.transfer(1'b1, BUDGET_OFFSET, 32'd900 + 32'(attempt), 4'hF, attempt % 3, attempt % 3,
                      1'b1, BUDGET_OFFSET, attempt % 3, 0);
       written = u_axi.address_cycle > u_axi.data_cycle ? u_axi.address_cycle : u_axi.data_cycle;
@@ -674,44 +777,71 @@ module spiht_enc_tb;
     u_axi.read_register(STATUS_OFFSET, 32'h0, OKAY);
   endtask
 
+  // Hold each reset for 8 cycles of its own clock
+  // These stay out of the main sequence, because Verilator's coverage build
+  // splits its long start and loses the state of a fork placed after it.
+  initial begin
+    repeat (8) begin
+      @(posedge clk);
+    end
+    #(quarter * 1ns);
+    rst_n = 1'b1;
+  end
+
+  initial begin
+    repeat (8) begin
+      @(posedge aclk);
+    end
+    #(quarter * 1ns);
+    aresetn = 1'b1;
+  end
+
   // Main sequence
   initial begin
+    string timing_name;
+
+`ifdef ECO
+    revision = "eco";
+`endif
+    void'($value$plusargs("revision=%s", revision));
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
     end
+    record_timing = $test$plusargs("record_timing");
+    if (revision != "base" && revision != "eco") begin
+      fail($sformatf("unknown revision '%s'", revision));
+    end
     configure();
-    $display("test %s", test_name);
-    if (case_name != "") begin
-      load_case();
+    $display("test %s, %s revision", test_name, revision);
+    foreach (case_names[index]) begin
+      load_case(case_names[index]);
     end
 
-    // Hold each reset for 8 cycles of its own clock
-    fork
-      begin
-        repeat (8) begin
-          @(posedge clk);
-        end
-        #(quarter * 1ns);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (8) begin
-          @(posedge aclk);
-        end
-        #(quarter * 1ns);
-        aresetn = 1'b1;
-      end
-    join
+    // Record or load the port timing, whose file the eco revision keeps apart
+    timing_name = test_name;
+    if (revision == "eco" && test_name.substr(0, 3) != "eco_") begin
+      timing_name = {"eco_", test_name};
+    end
+    if (record_timing) begin
+      u_timing.record();
+    end else begin
+      u_timing.load({"tests/cases/", timing_name, ".timing.hex"});
+    end
+
+    // Start once both resets have risen
+    wait (rst_n === 1'b1 && aresetn === 1'b1);
 
     if (test_name == "axi") begin
       run_register_test();
-    end else if (case_name != "") begin
+    end else if (case_names.size() != 0) begin
       run_stream_test();
     end
 
     repeat (8) begin
       @(posedge clk);
     end
+    #(quarter * 1ns);
+    u_timing.finish();
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin

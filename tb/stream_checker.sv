@@ -9,6 +9,9 @@ module stream_checker (
   input  int unsigned cycle,
   input  int          ready_percent,
   input  int          stall_cycles,
+  input  int          hold_cycles,
+  input  int          taken_count,
+  input  int unsigned first_take_cycle,
 
   input  logic [63:0] out_data,
   input  logic        out_valid,
@@ -16,7 +19,7 @@ module stream_checker (
   output logic        out_ready
 );
 
-  localparam int MAX_WORDS = 16384;
+  localparam int MAX_WORDS = 32768;
   localparam int MAX_SEGMENTS = 64;
   localparam int REPORTED_ERRORS = 10;
 
@@ -41,6 +44,14 @@ module stream_checker (
   int stall_left = 0;
   int unsigned stall_start_cycle = 0;
 
+  // Held output: low from reset until hold_cycles after the first input word,
+  // and for hold_cycles after each out_last
+  bit          hold_armed = 1'b0;
+  int unsigned hold_end = 0;
+
+  // Draws for out_ready, free of $urandom so that every start and netlist sees one pattern
+  logic [31:0] ready_state = 32'h9E37_79B9;
+
   logic [1:0]  reset_history = 2'b00;
   bit          holding = 1'b0;
   logic [63:0] held_data = 64'h0;
@@ -62,15 +73,26 @@ module stream_checker (
     end
   endtask
 
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] result;
+    result = value ^ (value << 13);
+    result = result ^ (result >> 17);
+    return result ^ (result << 5);
+  endfunction
+
+  // Append one case's stream to the expected words
   task automatic load_expected(input string path);
     int length;
+    int first;
 
-    for (int index = 0; index < MAX_WORDS; index++) begin
-      expected[index] = {4'h8, 64'h0};
+    if (expected_count == 0) begin
+      for (int index = 0; index < MAX_WORDS; index++) begin
+        expected[index] = {4'h8, 64'h0};
+      end
     end
-    $readmemh(path, expected);
+    first = expected_count;
+    $readmemh(path, expected, first);
 
-    expected_count = 0;
     while (expected_count < MAX_WORDS && expected[expected_count][67:65] == 3'b000) begin
       expected_count++;
     end
@@ -88,10 +110,11 @@ module stream_checker (
         length = 0;
       end
     end
-    if (expected_count == 0 || length != 0) begin
-      fail($sformatf("%s holds %0d words and does not end with out_last", path, expected_count));
+    if (expected_count == first || length != 0) begin
+      fail($sformatf("%s holds %0d words and does not end with out_last", path, expected_count - first));
     end
-    $display("case: %s, %0d words in %0d segments", path, expected_count, expected_segments);
+    $display("case: %s, %0d words, %0d in %0d segments so far", path, expected_count - first, expected_count,
+             expected_segments);
   endtask
 
   always @(posedge clk) begin
@@ -137,6 +160,7 @@ module stream_checker (
         $display("segment %0d: %0d words, last at cycle %0d", segments_done, word_in_segment, cycle);
         segments_done++;
         word_in_segment = 0;
+        hold_end = cycle + hold_cycles;
       end
     end
 
@@ -149,6 +173,7 @@ module stream_checker (
       segments_started = 0;
       segments_done = 0;
       word_in_segment = 0;
+      hold_armed = 1'b0;
     end
     reset_history = {reset_history[0], rst_n};
 
@@ -168,12 +193,22 @@ module stream_checker (
         stall_left--;
       end
     end
+
+    // Start the first hold at the first input word
+    if (hold_cycles > 0 && !hold_armed && taken_count > 0) begin
+      hold_armed = 1'b1;
+      hold_end = first_take_cycle + hold_cycles;
+    end
+
+    ready_state = xorshift(ready_state);
     if (stall_phase == 1) begin
       out_ready = 1'b0;
+    end else if (hold_cycles > 0) begin
+      out_ready = hold_armed && cycle >= hold_end;
     end else if (ready_percent >= 100) begin
       out_ready = 1'b1;
     end else begin
-      out_ready = $urandom_range(99) < ready_percent;
+      out_ready = int'((32'(ready_state[31:16]) * 32'd100) >> 16) < ready_percent;
     end
   end
 

@@ -47,6 +47,16 @@ module lane_packer_miter (
     group_length <= next_length;
   end
 
+`ifdef FIRST_GROUPS
+  // After a segment's last group, a lane's group register holds either the
+  // next segment's slot 0 or that last group, slot 7, at most 18 bits each
+  always @* begin
+    if (group_valid && group_last) begin
+      assume (next_bits[19:18] == 2'b00);
+    end
+  end
+`endif
+
   logic        valid_original;
   logic        valid_mutant;
   logic [63:0] data_original;
