@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG ?= signoff/spiht_enc.toml
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_SUMMARY = build/signoff/full_summary.tsv
-FINAL_DB = build/flow/results/asap7/spiht_enc/base/6_final.odb
+FINAL_DB = build/flow/results/asap7/spiht_enc/repair/6_final.odb
 CHECK = $(MAKE) --no-print-directory
 
 # Run and record one step
@@ -18,11 +18,11 @@ signoff_spef = spef=; for file in $(SIGNOFF_OUT)/parasitics/*.spef; do \
 
 .PHONY: signoff
 
-# Run the flow, the signoff run and the checks
+# Run the flow through the repair on the routed database, the signoff run and the checks
 # This takes hours, so it is left out of continuous integration.
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY)) && rm -f $(SIGNOFF_SUMMARY)
-	@$(call signoff_step,flow final,$(FLOW) final)
+	@$(call signoff_step,flow repair-final,$(FLOW) repair-final)
 	@$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT))
 	@$(call signoff_step,check-scan,$(CHECK) check-scan ODB=$(FINAL_DB))
 	@$(call signoff_step,check-mix,$(CHECK) check-mix ODB=$(FINAL_DB))
@@ -35,6 +35,6 @@ signoff:
 	@$(call signoff_step,check-packer,$(CHECK) check-packer)
 	@echo; echo "Sign-off summary ($(SIGNOFF_SUMMARY))"; \
 	  awk -F '\t' '{ printf "  %-14s %s\n", $$1, $$2 }' $(SIGNOFF_SUMMARY); \
-	  if grep -q '^flow final.FAIL' $(SIGNOFF_SUMMARY); then \
+	  if grep -q '^flow repair-final.FAIL' $(SIGNOFF_SUMMARY); then \
 	    echo "  the flow failed: the steps after it judged whatever $(FINAL_DB) was left"; fi
 	@if grep -q 'FAIL$$' $(SIGNOFF_SUMMARY); then echo "signoff: $$(grep -c 'FAIL$$' $(SIGNOFF_SUMMARY)) steps failed"; exit 1; fi

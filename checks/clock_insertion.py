@@ -18,6 +18,10 @@ CLOCKS = ("clk", "aclk")
 HELD = ("rst_n", "aresetn", "scan_en", "scan_in*", "scan_out*")
 # Limit of the integration notes (Clocks) on the two trees' balance
 LIMIT_PS = 20.0
+# Budgets of the specification (Clock tree) at each corner
+SKEW_BUDGET_PS = {"slow": 120.0, "fast": 90.0}
+INSERTION_BUDGET_PS = {"slow": 450.0, "fast": 300.0}
+MEMORY_OFFSET_BUDGET_PS = 75.0
 SECONDS = 1800
 
 
@@ -71,7 +75,7 @@ def dump(source, spef, seconds):
 
 def parse(path):
     facts = {"corners": [], "parasitics": None, "clocks": {}, "buffers": None, "ports": {},
-             "registers": {}, "clears": [], "feeds": {}, "arrivals": {}, "gates": {}}
+             "registers": {}, "clears": [], "feeds": {}, "arrivals": {}, "gates": {}, "memories": {}}
     ended = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         try:
@@ -117,6 +121,9 @@ def understood(facts, fields, ended):
     elif tag == "arrival" and len(fields) == 5:
         clock, corner, pin, seconds = fields[1:]
         facts["arrivals"].setdefault((clock, corner), {})[pin] = float(seconds) * 1e12
+    elif tag == "memory_arrival" and len(fields) == 5:
+        clock, corner, pin, seconds = fields[1:]
+        facts["memories"].setdefault((clock, corner), {})[pin] = float(seconds) * 1e12
     elif tag == "clock_gate" and len(fields) == 2:
         facts["gates"].setdefault(fields[1], {})
     elif tag == "gate_arrival" and len(fields) == 5:
@@ -135,7 +142,7 @@ def spread(values):
 
 
 def check():
-    parser = argparse.ArgumentParser(description="Clock insertion delay of clk and aclk at the port registers")
+    parser = argparse.ArgumentParser(description="Clock insertion and skew of clk and aclk against their budgets")
     parser.add_argument("odb", nargs="?", default="",
                         help="database (default: the newest of 6_final.odb, 5_route.odb, 4_cts.odb)")
     parser.add_argument("--spef", default="", help="SPEF read for every corner (default: placement estimate)")
@@ -253,6 +260,54 @@ def check():
             misses.append(f"corner {corner}: clk and aclk port-register means {difference:+.1f} ps apart, "
                           f"limit {limit:g} ps")
 
+    # Judge the tree against its budgets
+    # Every register of clk counts for skew and insertion. aclk's few registers sit in one cluster, and
+    # only their balance against clk is bounded.
+    budgets = {}
+    for name, default in (("skew", SKEW_BUDGET_PS), ("insertion", INSERTION_BUDGET_PS)):
+        override = os.environ.get(f"CLOCK_{name.upper()}_PS")
+        budgets[name] = {corner: float(override) for corner in default} if override else default
+        if override:
+            step(f"{name} budget overridden by CLOCK_{name.upper()}_PS: {override} ps")
+    memory_budget = float(os.environ.get("CLOCK_MEMORY_PS", MEMORY_OFFSET_BUDGET_PS))
+    step("")
+    step(f"rule: clk's register skew and mean insertion within the specification's budgets, and every memory "
+         f"clock pin within {memory_budget:g} ps of the register mean (specification, Clock tree)")
+    step(f"{'clock':6} {'corner':6} {'set':15} {'pins':>6} {'min ps':>8} {'mean ps':>8} {'max ps':>8} {'skew ps':>8}")
+    tree = {}
+    for corner in facts["corners"]:
+        registers_here = facts["arrivals"].get(("clk", corner), {})
+        memories_here = facts["memories"].get(("clk", corner), {})
+        if not registers_here:
+            misses.append(f"no clk register arrival at corner {corner}")
+            continue
+        if not memories_here:
+            misses.append(f"no clk memory clock pin arrival at corner {corner}")
+            continue
+        figure = spread(list(registers_here.values()))
+        memory = spread(list(memories_here.values()))
+        tree[corner] = {"registers": figure, "memories": memory}
+        rows.append(["clk", corner, "memory pins", memory["registers"], memory["min_ps"], memory["mean_ps"],
+                     memory["max_ps"], memory["skew_ps"]])
+        for name, values in (("all registers", figure), ("memory pins", memory)):
+            step(f"{'clk':6} {corner:6} {name:15} {values['registers']:6} {values['min_ps']:8.1f} "
+                 f"{values['mean_ps']:8.1f} {values['max_ps']:8.1f} {values['skew_ps']:8.1f}")
+        skew_budget = budgets["skew"].get(corner)
+        insertion_budget = budgets["insertion"].get(corner)
+        if skew_budget is None or insertion_budget is None:
+            misses.append(f"no budget for corner {corner}")
+            continue
+        offsets = [value - figure["mean_ps"] for value in memories_here.values()]
+        worst_offset = max(offsets, key=abs)
+        results = [("register skew", figure["skew_ps"], skew_budget),
+                   ("mean insertion", figure["mean_ps"], insertion_budget),
+                   ("memory offset", abs(worst_offset), memory_budget)]
+        for name, value, budget in results:
+            verdict = "pass" if value <= budget else "FAIL"
+            step(f"corner {corner}: {name} {value:.1f} ps, budget {budget:g} ps: {verdict}")
+            if value > budget:
+                misses.append(f"corner {corner}: clk {name} {value:.1f} ps over its budget of {budget:g} ps")
+
     # Check for missing corners
     missing = [corner for corner in corners if corner not in facts["corners"]]
     if missing:
@@ -263,7 +318,10 @@ def check():
               "clock_buffers": facts["buffers"], "port_registers": len(flops), "figures": figures,
               "clock_gates": {pin: {f"{clock} {corner}": ps for (clock, corner), ps in times.items()}
                               for pin, times in gates.items()},
-              "clk_minus_aclk_ps": balance, "unclocked": unclocked, "misses": misses,
+              "clk_minus_aclk_ps": balance, "tree": tree,
+              "budgets": {"skew_ps": budgets["skew"], "insertion_ps": budgets["insertion"],
+                          "memory_offset_ps": memory_budget},
+              "unclocked": unclocked, "misses": misses,
               "verdict": "fail" if misses else "pass"}
     (FOLDER / f"{source.stem}.json").write_text(json.dumps(record, indent=2) + "\n")
     with open(FOLDER / f"{source.stem}.tsv", "w") as stream:
@@ -274,7 +332,8 @@ def check():
     step(f"figures in {shown(FOLDER / (source.stem + '.json'))} and .tsv")
     if misses:
         raise CheckError("\n  ".join(misses))
-    step(f"PASS: clk and aclk port-register means within {limit:g} ps at every corner")
+    step(f"PASS: clk and aclk port-register means within {limit:g} ps, and clk's tree within its budgets, "
+         f"at every corner")
 
 
 def main():

@@ -201,6 +201,18 @@ dict for {clock pins} $latencies {
   }
 }
 
+# Measure the arrival at the memories' clock pins
+progress "measuring the clock arrival at the memories"
+set memories [::clock_arrival::macros]
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {pin corners} $pins {
+    if {[[[$pin instance] cell] name] ni $memories} continue
+    dict for {corner seconds} $corners {
+      emit memory_arrival $clock $corner [get_full_name $pin] [format %.6e $seconds]
+    }
+  }
+}
+
 # Report a clock gate on a port path apart, with its rising edge arrival. It is no sink of the tree,
 # and the clock_arrival procedures leave it out.
 if {[info exists port_pins]} {

@@ -29,10 +29,11 @@ export STAGE_SETTINGS = LANES=$(LANES) DONT_USE_CELLS=$(DONT_USE_CELLS) RTL=$(RT
 STAGE = $(FLOW_DIR)/scripts/stage.sh
 
 SCRIPTS := $(FLOW_DIR)/scripts
-SDC     := $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
+SDC     := $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc \
+  $(PROJECT_DIR)/constraints/flow.sdc
 
 .PHONY: synth floorplan place report check image ci-place clean \
-  cts grt route fill final eco eco-final image-final cts-steps final-steps congestion-image
+  cts grt route fill final repair repair-final image-final cts-steps final-steps congestion-image
 
 # Settings of the stages up to a section of config.mk
 define config_until
@@ -44,7 +45,7 @@ endef
 synth:
 	$(call config_until,Floorplan,synth)
 	@$(STAGE) synth $(STAMPS)/synth $(RESULTS)/1_synth.odb \
-	  $(RTL_FILES) $(STAMPS)/synth.config $(SCRIPTS)/synth.tcl $(SCRIPTS)/keep_flops.v $(SDC) -- \
+	  $(RTL_FILES) $(STAMPS)/synth.config $(SCRIPTS)/synth.tcl $(SDC) -- \
 	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # Floorplan, macros, taps and power grid
@@ -111,25 +112,26 @@ fill: route
 
 # Final database, GDS and timing at both corners
 final: fill
-	$(call config_until,ECO,final)
+	$(call config_until,Repair,final)
 	@$(STAGE) final $(STAMPS)/final $(RESULTS)/6_final.gds \
 	  $(STAMPS)/fill $(STAMPS)/final.config $(SCRIPTS)/report_final.tcl \
 	  $(SCRIPTS)/stage_timing.tcl -- \
 	  $(MAKE) -f $(FLOW_DIR)/Makefile final-steps
 
-# Hold and slew repair on the routed database, and its final stage
-ECO_RESULTS := $(WORK_HOME)/results/asap7/spiht_enc/eco
+# Repair on the routed database, and its final stage
+REPAIR_RESULTS := $(WORK_HOME)/results/asap7/spiht_enc/repair
 
-eco: final
-	@$(STAGE) eco $(STAMPS)/eco $(ECO_RESULTS)/5_route.odb \
-	  $(STAMPS)/final $(FLOW_DIR)/config.mk $(SCRIPTS)/eco_hold.tcl -- \
-	  $(ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco \
-	  ECO_RESULTS_DIR=$(ECO_RESULTS)
+repair: final
+	@$(STAGE) repair $(STAMPS)/repair $(REPAIR_RESULTS)/5_route.odb \
+	  $(STAMPS)/final $(FLOW_DIR)/config.mk $(SCRIPTS)/repair_routed.tcl $(SCRIPTS)/route_layers.tcl \
+	  $(SCRIPTS)/stage_timing.tcl $(SDC) -- \
+	  $(ORFS) run RUN_SCRIPT=$(SCRIPTS)/repair_routed.tcl RUN_LOG_NAME_STEM=7_repair \
+	  REPAIR_RESULTS_DIR=$(REPAIR_RESULTS)
 
-eco-final: eco
-	@$(STAGE) eco-final $(STAMPS)/eco-final $(ECO_RESULTS)/6_final.gds \
-	  $(STAMPS)/eco $(SCRIPTS)/report_final.tcl $(SCRIPTS)/stage_timing.tcl -- \
-	  $(MAKE) -f $(FLOW_DIR)/Makefile final-steps FLOW_VARIANT=eco
+repair-final: repair
+	@$(STAGE) repair-final $(STAMPS)/repair-final $(REPAIR_RESULTS)/6_final.gds \
+	  $(STAMPS)/repair $(SCRIPTS)/report_final.tcl $(SCRIPTS)/stage_timing.tcl -- \
+	  $(MAKE) -f $(FLOW_DIR)/Makefile final-steps FLOW_VARIANT=repair
 
 final-steps:
 	$(ORFS) do-final

@@ -17,9 +17,11 @@ export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SYNTH_HDL_FRONTEND = slang
 
 # The flow times the functional mode. FUNC_SDC keeps the path after
-# synthesis, when ORFS no longer sets SDC_FILE.
+# synthesis, when ORFS no longer sets SDC_FILE. The repairs from the clock
+# tree on read REPAIR_SDC, which adds the shift paths.
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export REPAIR_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 
 # Libraries
 # LVT gives the flops and clock buffers, SLVT serves the critical paths
@@ -57,8 +59,10 @@ export CLOCK_GATE_MIN_REGISTERS = 4
 export SCAN_ENABLE_PORT = scan_en
 
 # Floorplan
-# ORFS sizes a first core from the synthesized netlist, and floorplan.tcl
-# sizes it again after the scan swap.
+# ORFS sizes a first core from the synthesized netlist. floorplan.tcl sets
+# the outline frozen at RTL freeze after the scan swap (46% and 3:2 on the
+# frozen scan netlist).
+export CORE_OUTLINE = 289.44 193.05
 export UTILIZATION_PERCENT = 46
 export CORE_UTILIZATION = $(UTILIZATION_PERCENT)
 export CORE_ASPECT_RATIO = 0.6667
@@ -85,6 +89,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/release_halos.tcl
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
+
+# Repair slew and load against limits 15% and 10% below the Liberty ones at
+# every step, so that the routed wires stay inside them.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS ?= 1
@@ -93,10 +102,13 @@ export SKIP_REPORT_METRICS ?= 1
 # The tree is timed and repaired in POST_CTS_TCL, after the constraints are
 # read again with propagated clocks.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 15
+export CTS_CLUSTER_DIAMETER = 30
 export CLOCK_WIRE_LAYER = M5
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 10
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
@@ -132,8 +144,9 @@ export FILL_CELLS = $(foreach vt,L R,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILL
 # Final
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
-# ECO
+# Repair
 # Hold and slew are repaired once more on the extracted routed database, with
 # a margin for the change from the flow's extraction to sign-off's.
-export ECO_HOLD_MARGIN = 5
-export ECO_CLOCK_PIN_DISTANCE = 100
+export REPAIR_HOLD_MARGIN = 5
+export REPAIR_CLOCK_PIN_DISTANCE = 100
+export REPAIR_ROUTE_ATTEMPTS = 2

@@ -14,6 +14,22 @@ foreach clock [all_clocks] {
   }
 }
 
+# Move each synchronizer's first stage beside its second
+# The placer puts the first stage at its reset pin, far from any register
+# cluster, and its leaf wire then broke the clock pin slew limit. Beside the
+# second stage it joins that stage's cluster, and the reset input keeps its
+# bound with a buffer on the way.
+foreach synchronizer $::env(SYNCHRONIZERS) {
+  set first [$block findInst "$synchronizer.first_stage\$_DFF_P_"]
+  set second [$block findInst "$synchronizer.data_out\$_DFF_P_"]
+  if {$first eq "NULL" || $second eq "NULL"} {
+    error "synchronizer $synchronizer has no first_stage or data_out flop"
+  }
+  lassign [$second getLocation] x y
+  $first setLocation [expr {$x + [[$second getMaster] getWidth]}] $y
+  puts "Synchronizer $synchronizer: first stage moved beside its second stage"
+}
+
 # Find the registers by their database names
 set registers {}
 foreach register [all_registers -edge_triggered -cells] {

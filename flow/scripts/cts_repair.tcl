@@ -15,11 +15,12 @@ dict for {register clock_pin} $::memory_registers {
 }
 puts "Register tree leaf buffers: [dict size $leaves]"
 
-# Give each memory its own buffer beside its clock pin, on the nearest leaf net
+# Give each memory its own buffer beside its clock pin, beside the nearest leaf
 # Several memories hung straight on one shared leaf net slewed to over
-# 700 ps, and a buffer fed from the level above was 160 ps late on its long
-# wire. On the leaf net, the memory follows that leaf's registers by one
-# buffer.
+# 700 ps. Fed from a leaf's output, the memories came 25 to 130 ps after the
+# registers' mean. Fed from the net that drives the nearest leaf buffer, the
+# memory buffer stands in for that leaf buffer, and the memory is clocked
+# with that leaf's registers.
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set offset [expr {3 * $dbu}]
 set index 0
@@ -37,7 +38,7 @@ foreach entry $::memory_clocks {
       set nearest_distance $distance
     }
   }
-  set feed [[$nearest findITerm Y] getNet]
+  set feed [[$nearest findITerm A] getNet]
 
   # Place the buffer outside the pin edge
   set x [expr {[$memory getOrient] eq "MY" ? [[$memory getBBox] xMax] + $offset \
@@ -115,7 +116,7 @@ detailed_placement
 # The port budgets count from the registers' mean clock arrival, which only
 # the propagated tree gives.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(REPAIR_SDC)
 
 # Buffer the scan enable and the restitched chain links
 # Both modes hold scan_en constant, so the port buffers and the repair at
@@ -131,8 +132,8 @@ insert_buffer -buffer_cell $::env(SCAN_ENABLE_BUFFER) -net [get_nets [[$port get
   [expr {[$pin_box yMax] / double($dbu) + 2.0}]] \
   -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 estimate_parasitics -placement
-repair_design
-read_sdc $::env(FUNC_SDC)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+read_sdc $::env(REPAIR_SDC)
 
 # Repair setup at both corners
 estimate_parasitics -placement

@@ -36,24 +36,21 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: $swapped, kept plain: [llength $kept] ([join $kept {, }])"
 
-# Size the core for the scan netlist
+# Sum the scan netlist's cell area
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$cell_area * 100.0 / $::env(UTILIZATION_PERCENT)}]
 
-# Snap the 3:2 core to rows and sites
-# ORFS sized the floorplan before the swap, so it is made again here.
-set site [[lindex [$block getRows] 0] getSite]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_height [expr {ceil(sqrt($core_area / 1.5) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# Keep the outline frozen at RTL freeze
+# The core was sized once from the frozen scan netlist at 46% and 3:2. It
+# stays fixed since then, so later netlist changes only move utilization.
+lassign $::env(CORE_OUTLINE) core_width core_height
 set margin $::env(CORE_MARGIN)
-puts [format "Core %.3f x %.3f um for %.1f um2 of cells at %s%%" \
-  $core_width $core_height $cell_area $::env(UTILIZATION_PERCENT)]
+puts [format "Core %.3f x %.3f um for %.1f um2 of cells, %.1f%% utilization (sized at %s%%)" \
+  $core_width $core_height $cell_area [expr {100.0 * $cell_area / $core_width / $core_height}] \
+  $::env(UTILIZATION_PERCENT)]
 
 initialize_floorplan \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

@@ -8,13 +8,6 @@ hierarchy -check -top $::env(DESIGN_NAME)
 yosys proc
 flatten
 
-# Map the registers marked keep before optimization folds them
-# The segment records' truncation fields are loaded with 0 in this revision,
-# and a later revision rewires them, so they must stay real flops.
-simplemap a:keep %ci1 t:\$dff %i
-techmap -map $::env(FLOW_DIR)/scripts/keep_flops.v a:keep %ci1 t:\$_DFF_P_ %i
-select -assert-count 8 t:DFFHQNx1_ASAP7_75t_L
-
 set synth_args [concat $::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$synth_args
@@ -23,8 +16,9 @@ synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 # Drop what has no netlist form
 chformal -remove
 delete {t:$print}
-renames -wire t:DFFHQNx1_ASAP7_75t_L %n
-renames -wire -suffix _reg t:DFFHQNx1_ASAP7_75t_L
+
+# Name the registers after their outputs, as the checks and the scan chains find them
+renames -wire
 opt -purge
 
 # Gate the remaining enable registers

@@ -1,0 +1,255 @@
+# Repair on the routed database
+
+source $::env(FLOW_DIR)/scripts/stage_timing.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Load the routed design with its extracted parasitics at both corners
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+report_stage_timing repair_start
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Balance aclk against clk on the extracted wires
+# The aclk delay chain is sized on estimated wires at the clock tree and
+# comes out late once routed. Each chain buffer swapped from LVT to SLVT
+# takes a few ps off aclk without moving a pin, so no wire changes.
+proc clock_imbalance {} {
+  set worst 0.0
+  set figures {}
+  foreach corner {slow fast} {
+    set difference [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival aclk $corner]}]
+    lappend figures [format "%s %.1f ps" $corner $difference]
+    set worst [expr {max($worst, abs($difference))}]
+  }
+  return [list $worst [join $figures ", "]]
+}
+lassign [clock_imbalance] imbalance figures
+puts "clk minus aclk mean arrival before trim: $figures"
+set swapped 0
+set chain {}
+foreach inst [get_cells clkbuf_aclk_delay_*] {
+  lappend chain [get_full_name $inst]
+}
+foreach name [lsort -dictionary $chain] {
+  set cell [$block findInst $name]
+  set master [[$cell getMaster] getName]
+  if {![regsub {_L$} $master {_SL} faster]} {
+    continue
+  }
+  $cell swapMaster [$db findMaster $faster]
+  lassign [clock_imbalance] trial trial_figures
+  if {$trial >= $imbalance} {
+    $cell swapMaster [$db findMaster $master]
+    break
+  }
+  set imbalance $trial
+  set figures $trial_figures
+  incr swapped
+}
+puts "clk minus aclk mean arrival after $swapped chain buffers to SLVT: $figures"
+
+# Note each net's pins and each cell's place and master
+proc net_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Take the fillers out and track the routing changes
+remove_fillers
+source $::env(FLOW_DIR)/scripts/route_layers.tcl
+global_route -start_incremental
+
+# Give each far register clock pin its own clock buffer
+# The distance stays well above a leaf cluster's span, since each buffer
+# delays its register.
+set clock_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver ""
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver $candidate
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distance [expr {double(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / $dbu}]
+  if {$distance > $::env(REPAIR_CLOCK_PIN_DISTANCE)} {
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $pin \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name clkbuf_repair_$clock_buffers -net_name clknet_repair_$clock_buffers
+    puts [format "Clock pin %s is %.1f um from its driver, buffered" [get_full_name $pin] $distance]
+    incr clock_buffers
+  }
+}
+
+# Repair slew, hold and setup
+# The delay cells are freed for the hold repair only, as after the tree.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+if {[sta::worst_slack_scene slow max] < 0} {
+  repair_timing -setup -verbose
+}
+
+# Find the new and resized cells
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]
+      || [lindex [dict get $cells_before $name] 1] ne [[$inst getMaster] getName]} {
+    dict set changed_cells $name 1
+  }
+}
+
+# Legalize only those, a site clear of their neighbours
+# Unmoved pins beside a new cell lost their access points and stopped the
+# router with DRT-1231. The other cells are locked, and the padding keeps a
+# free site between each new cell and the cells around it.
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+dict for {name flag} $changed_cells {
+  dpl::set_padding_inst [$block findInst $name] 1 1
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+dict for {name flag} $changed_cells {
+  dpl::set_padding_inst [$block findInst $name] 0 0
+}
+puts "Repair: [dict size $changed_cells] cells added or resized"
+
+# Strip the wires of every net whose pins changed or whose cells changed or moved
+set moved $changed_cells
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] ne [$inst getLocation]} {
+    dict set moved $name 1
+  }
+}
+proc strip_net {net} {
+  if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
+set rerouted 0
+foreach net [$block getNets] {
+  set changed [expr {![dict exists $pins_before [$net getName]]
+    || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach pin [$net getITerms] {
+      if {[dict exists $moved [[$pin getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    incr rerouted [strip_net $net]
+  }
+}
+puts "Repair: [dict size $moved] cells added, resized or moved, $rerouted nets to route again"
+global_route -end_incremental
+
+# Route, and strip the nets around any pin the router cannot reach
+# The router names one pin without an access point and stops. The nets of
+# every cell within 2 um of it are stripped, since their wires hold the
+# tracks over the pin, and the route runs again. After the last such attempt
+# every signal wire is stripped and the whole block is routed again on the
+# same placement, which the first full route already completed.
+proc route_attempt {} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return ""
+  }
+  if {![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    error "detailed route failed: $message"
+  }
+  return $pin_name
+}
+set attempt 1
+while {[set pin_name [route_attempt]] ne ""} {
+  if {$attempt >= $::env(REPAIR_ROUTE_ATTEMPTS)} {
+    global_route -start_incremental
+    set stripped 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
+        incr stripped [strip_net $net]
+      }
+    }
+    global_route -end_incremental
+    puts "Repair: no access point on $pin_name after $attempt attempts, all $stripped routed nets stripped"
+    if {[set pin_name [route_attempt]] ne ""} {
+      error "detailed route of the whole block found no access point on $pin_name"
+    }
+    break
+  }
+  incr attempt
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "detailed route named pin $pin_name, which the database does not hold"
+  }
+  set box [[$iterm getInst] getBBox]
+  set reach [expr {2 * $dbu}]
+  set stripped 0
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
+        || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] in {SIGNAL CLOCK}} {
+        incr stripped [strip_net [$pin getNet]]
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "Repair: no access point on $pin_name, $stripped nets around it stripped, route attempt $attempt"
+}
+
+# Fill the rows again and save as the repair variant's routed database
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+file mkdir $::env(REPAIR_RESULTS_DIR)
+write_db $::env(REPAIR_RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(REPAIR_RESULTS_DIR)/5_route.sdc

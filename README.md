@@ -96,16 +96,19 @@ pytest.
 make test
 ```
 
-This is what continuous integration runs (`.ci/run`). It runs the model tests
-and checks that the generated cases are current, `signoff run
-signoff/spiht_enc.toml --only lock,design,bench,coverage,mutants` (coverage in
-CI since RTL freeze), the packer trace comparison, the latency check, the
-four-state reset check, the open-position mask proof and the packer
-assertions, the flow through placement with its floorplan check (`make
-ci-place`), `signoff run --early` on the placed database, the cell-mix check,
-the feed-point check, the scan shift on the placed netlist and the placed
-utilization. It passed from a clean clone with an empty HOME at commit
-`c260be9` in 27 min 38 s, with a flow run beside it.
+This is what continuous integration runs (`.ci/run`). It runs:
+
+- the model tests and the check that the generated cases are current,
+- `signoff run signoff/spiht_enc.toml --only lock,design,bench,coverage,mutants`,
+- the checks that the bench's cases and port timing references are current,
+  and the bench in the ECO revision on the patched RTL (`make tb-eco`),
+- the packer trace comparison in both revisions, the latency check, the
+  four-state reset check, the open-position mask proof and the packer
+  assertions,
+- the flow through placement with its floorplan check (`make ci-place`),
+  `signoff run --early` on the placed database, the cell-mix check, the
+  feed-point check, the scan shift on the placed netlist, the placed
+  utilization and the floorplan stack self-test.
 
 ## Sign-off
 
@@ -113,15 +116,26 @@ utilization. It passed from a clean clone with an empty HOME at commit
 make signoff
 ```
 
-This rebuilds the block from a clean checkout to its GDS (flow stages synth,
-floorplan, place, cts, grt, route, fill and final), runs `signoff run signoff/spiht_enc.toml --out build/signoff/full`,
-and then the project's own checks on the final database: `check-scan`,
-`check-mix`, `check-clock`, `check-util`, `check-xprop`, `check-trace`,
-`check-latency`, `check-mask` and `check-packer`. It takes about two hours on 8 threads and runs outside CI. Each flow stage is skipped when
-the content of its inputs is unchanged, and each saves its database.
+This rebuilds the block from a clean checkout to its GDS and through the
+repair on the routed database (flow stages synth, floorplan, place, cts, grt,
+route, fill, final, repair and repair-final), runs `signoff run
+signoff/spiht_enc.toml --out build/signoff/full` on the repaired database, and
+then the project's own checks on it: `check-scan`, `check-mix`, `check-clock`
+(clock tree budgets and the clk and aclk balance), `check-util`,
+`check-xprop`, `check-trace`, `check-latency`, `check-mask` and
+`check-packer`. It runs outside CI. Each flow stage is skipped when the
+content of its inputs is unchanged, and each saves its database.
 
-The ECO stage on the routed database is `make eco` and `make eco-final`; it
-writes the `eco` flow variant and is not yet part of `make signoff`, since its
-route is open. Other targets: `make synth`, `make floorplan`, `make place`,
-`make report`, `make check`, `make image`, `make congestion-image`, `make
-image-final`, `make power-sources`.
+The repair stage (`make repair`, `flow/scripts/repair_routed.tcl`) reads the
+final database with its extracted parasitics. It trims the aclk delay chain
+by swapping chain buffers to SLVT, buffers far register clock pins, repairs
+slew, hold and setup, legalizes only the new and resized cells with a free
+site on each side, reroutes only the nets that changed, and retries the
+detailed route after stripping the nets around any pin that the router cannot
+reach. `make repair-final` writes its GDS and reports.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make report`,
+`make check`, `make image`, `make congestion-image`, `make image-final`,
+`make power-sources`, `make handoff` (hand-off views, see `handoff/README.md`),
+`make check-liberty`, `make check-m7`, `make eco-rtl` and the ECO targets in
+`eco/README.md`, and the bench targets in `tb/README.rst`.
