@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG ?= signoff/spiht_enc.toml
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_SUMMARY = build/signoff/full_summary.tsv
-FINAL_DB = build/flow/results/asap7/spiht_enc/repair/6_final.odb
+FINAL_DB = build/flow/results/asap7/spiht_enc/repair2/6_final.odb
 CHECK = $(MAKE) --no-print-directory
 
 # Run and record one step
@@ -22,7 +22,7 @@ signoff_spef = spef=; for file in $(SIGNOFF_OUT)/parasitics/*.spef; do \
 # This takes hours, so it is left out of continuous integration.
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY)) && rm -f $(SIGNOFF_SUMMARY)
-	@$(call signoff_step,flow repair-final,$(FLOW) repair-final)
+	@$(call signoff_step,flow repair2-final,$(FLOW) repair2-final)
 	@$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT))
 	@$(call signoff_step,check-scan,$(CHECK) check-scan ODB=$(FINAL_DB))
 	@$(call signoff_step,check-mix,$(CHECK) check-mix ODB=$(FINAL_DB))
@@ -35,6 +35,6 @@ signoff:
 	@$(call signoff_step,check-packer,$(CHECK) check-packer)
 	@echo; echo "Sign-off summary ($(SIGNOFF_SUMMARY))"; \
 	  awk -F '\t' '{ printf "  %-14s %s\n", $$1, $$2 }' $(SIGNOFF_SUMMARY); \
-	  if grep -q '^flow repair-final.FAIL' $(SIGNOFF_SUMMARY); then \
+	  if grep -q '^flow repair2-final.FAIL' $(SIGNOFF_SUMMARY); then \
 	    echo "  the flow failed: the steps after it judged whatever $(FINAL_DB) was left"; fi
 	@if grep -q 'FAIL$$' $(SIGNOFF_SUMMARY); then echo "signoff: $$(grep -c 'FAIL$$' $(SIGNOFF_SUMMARY)) steps failed"; exit 1; fi

@@ -33,7 +33,8 @@ SDC     := $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.
   $(PROJECT_DIR)/constraints/flow.sdc
 
 .PHONY: synth floorplan place report check image ci-place clean \
-  cts grt route fill final repair repair-final image-final cts-steps final-steps congestion-image
+  cts grt route fill final repair repair-final repair2 repair2-final image-final cts-steps final-steps \
+  congestion-image
 
 # Settings of the stages up to a section of config.mk
 define config_until
@@ -132,6 +133,23 @@ repair-final: repair
 	@$(STAGE) repair-final $(STAMPS)/repair-final $(REPAIR_RESULTS)/6_final.gds \
 	  $(STAMPS)/repair $(SCRIPTS)/report_final.tcl $(SCRIPTS)/stage_timing.tcl -- \
 	  $(MAKE) -f $(FLOW_DIR)/Makefile final-steps FLOW_VARIANT=repair
+
+# Second repair pass on the first pass's final database
+# The first pass times the nets it creates without parasitics, so its hold
+# repair fell short by up to 10 ps once they were extracted.
+REPAIR2_RESULTS := $(WORK_HOME)/results/asap7/spiht_enc/repair2
+
+repair2: repair-final
+	@$(STAGE) repair2 $(STAMPS)/repair2 $(REPAIR2_RESULTS)/5_route.odb \
+	  $(STAMPS)/repair-final $(FLOW_DIR)/config.mk $(SCRIPTS)/repair_routed.tcl $(SCRIPTS)/route_layers.tcl \
+	  $(SCRIPTS)/stage_timing.tcl $(SDC) -- \
+	  $(ORFS) run FLOW_VARIANT=repair RUN_SCRIPT=$(SCRIPTS)/repair_routed.tcl RUN_LOG_NAME_STEM=7_repair2 \
+	  REPAIR_RESULTS_DIR=$(REPAIR2_RESULTS)
+
+repair2-final: repair2
+	@$(STAGE) repair2-final $(STAMPS)/repair2-final $(REPAIR2_RESULTS)/6_final.gds \
+	  $(STAMPS)/repair2 $(SCRIPTS)/report_final.tcl $(SCRIPTS)/stage_timing.tcl -- \
+	  $(MAKE) -f $(FLOW_DIR)/Makefile final-steps FLOW_VARIANT=repair2
 
 final-steps:
 	$(ORFS) do-final

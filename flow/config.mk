@@ -148,5 +148,5 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 # Hold and slew are repaired once more on the extracted routed database, with
 # a margin for the change from the flow's extraction to sign-off's.
 export REPAIR_HOLD_MARGIN = 5
-export REPAIR_CLOCK_PIN_DISTANCE = 100
+export REPAIR_CLOCK_SLEW = 55
 export REPAIR_ROUTE_ATTEMPTS = 2

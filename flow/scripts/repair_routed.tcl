@@ -80,32 +80,36 @@ remove_fillers
 source $::env(FLOW_DIR)/scripts/route_layers.tcl
 global_route -start_incremental
 
-# Give each far register clock pin its own clock buffer
-# The distance stays well above a leaf cluster's span, since each buffer
-# delays its register.
-set clock_buffers 0
+# Buffer the clock pins whose slew breaks the clock pin limit
+# Leaf buffers that drive registers 50 to 150 um away, and the lockup latch
+# clocked from a distant leaf, slewed to 70 to 110 ps at TT against 60. The
+# slew is mostly wire, so SS reads about 10% above TT. The slow pins of each
+# net get one buffer at their centroid, driven from that net, so that they
+# keep one arrival.
 set dbu [$block getDbUnitsPerMicron]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set driver ""
-  foreach candidate [[$iterm getNet] getITerms] {
-    if {[$candidate isOutputSignal]} {
-      set driver $candidate
-    }
+set slow_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $::env(REPAIR_CLOCK_SLEW)} {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend slow_pins [[$iterm getNet] getName] $pin
   }
-  if {$driver eq ""} {
-    continue
+}
+set clock_buffers 0
+dict for {net_name pins} $slow_pins {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set distance [expr {double(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / $dbu}]
-  if {$distance > $::env(REPAIR_CLOCK_PIN_DISTANCE)} {
-    insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $pin \
-      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-      -buffer_name clkbuf_repair_$clock_buffers -net_name clknet_repair_$clock_buffers
-    puts [format "Clock pin %s is %.1f um from its driver, buffered" [get_full_name $pin] $distance]
-    incr clock_buffers
-  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $pins \
+    -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
+    -buffer_name clkbuf_repair_$clock_buffers -net_name clknet_repair_$clock_buffers
+  puts "Clock net $net_name: $count pins over $::env(REPAIR_CLOCK_SLEW) ps of slew at SS, buffered"
+  incr clock_buffers
 }
 
 # Repair slew, hold and setup
