@@ -47,9 +47,10 @@ R8     medium    13 or 14 lanes overfill a column of plane   at most four plane 
                                                                                                          was seen to fail on a rotated memory
 R9     medium    The cell setting of 96,000 admits three     none needed: the setting is a ceiling; the  run 2 of the runs table: 46,213 cells at
                  times the planned size                      size is met by choosing LANES               14 lanes
-R10    medium    A minimum-width M7 line carrying a strip's  M7 serves only as short feeds from the M8   open: run 7's IR check with feeds at the
-                 current between M8 feeds drops about 36 mV  crossings; wide M5 and M6 straps spread     crossings read 3.47% (VDD) and 4.06%
-                                                             the current                                 (VSS), at SRAM supply pins only
+R10    medium    A minimum-width M7 line carrying a strip's  M7 serves only as short feeds from the M8   run 9's IR check reads 0.95% (VDD) and
+                 current between M8 feeds drops about 36 mV  crossings; wide M5 and M6 straps spread     1.01% (VSS), with an M7 strap pair every
+                                                             the current                                 12 tracks and macro M6 straps at 2.7 um
+                                                                                                         (run 7: 3.47% and 4.06%)
 =====  ========  ==========================================  ==========================================  ==========================================
 
 Second round

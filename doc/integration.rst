@@ -98,9 +98,9 @@ registers: 400 ps for ``in_*``, 500 ps for ``out_*`` (both on ``clk``) and
 Inside the block, the two trees are balanced to each other. The mean insertion
 delays of ``clk`` and ``aclk`` at their port registers differ by at most 20 ps
 at each corner, so you can drive both pins from one balanced point of the
-chip's tree. ``make check-clock`` measures this on a database. In run 7 the
-two means were 42.3 ps apart at SS and 16.6 ps at FF, so the block does not
-meet this yet at SS.
+chip's tree. ``make check-clock`` measures this on a database. In run 9 the
+two means were 22.1 ps apart at SS and 7.9 ps at FF, so the block does not
+meet this yet at SS (run 7: 42.3 and 16.6 ps).
 
 Insertion delay
 ---------------
@@ -179,14 +179,14 @@ The block's supply pins are its M7 straps. The top's M8 and M9 straps come
 from above. For the block's IR-drop analysis, the top's M8 grid is taken as one
 VDD and one VSS strap every 21.6 um, and the feed points are the crossings of
 those straps with the block's M7 straps. The first VDD strap lies 5.4 um above
-the die's south edge and each VSS strap 10.8 um above its VDD strap. In run 7
-this gave 972 feed points a rail (``signoff/power_sources.toml``, written by
-``make power-sources`` from the floorplan). The block is held to a static drop
-of 3% per rail on that model. Each 256x128 SRAM counts 8 mW and each 256x64
-5 mW. The top must budget its own grid's drop on top of the block's. In run 7
-the block's worst static drop was 3.47% on VDD and 4.06% on VSS, both at SRAM
-supply pins, so the block does not meet its 3% yet. Its standard cells stayed
-under 1.2%.
+the die's south edge and each VSS strap 10.8 um above its VDD strap. The
+block has an M7 strap pair every 12 tracks, which gives 3,393 feed points a
+rail (``signoff/power_sources.toml``, written by ``make power-sources`` from
+the floorplan). The block is held to a static drop of 3% per rail on that
+model. Each 256x128 SRAM counts 8 mW and each 256x64 5 mW. The top must budget
+its own grid's drop on top of the block's. In run 9 the block's worst static
+drop was 0.95% on VDD and 1.01% on VSS (run 7, with a strap pair every 42
+tracks: 3.47% and 4.06%).
 
 For a copy in MX, the modelled straps lie 17.01 um (VDD) and 6.21 um (VSS)
 above the copy's lower edge, in steps of 21.6 um. One chip M8 grid with the
@@ -292,8 +292,9 @@ the enable of the output stage's clock gate.
 Margin inside the block
 -----------------------
 
-Run 7 leaves no margin inside the block. Setup misses by 21.0 ps at SS and
-hold by 11.5 ps at SS and 13.2 ps at FF in ``func`` (README, open items).
+Run 9 meets setup and hold in both modes at every corner, with little margin
+inside the block. Its worst setup slack is +5.4 ps at SS in ``func`` and its
+worst hold slack +5.0 ps at FF.
 The block's own constraints carry 30 ps of setup and 8 ps of hold uncertainty,
 and 20 ps more between ``clk`` and ``aclk``. A flat chip run with the same
 uncertainty reads the block's internal paths as the block's own run does,

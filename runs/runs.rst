@@ -28,6 +28,11 @@ Run  Commit      Lanes  Stage         Cells   WNS (ps)  TNS      Hold (ps)  Over
 7    60a6b75     14     global route  \-      +1.6      0        +13.6      0         \-     \-
 7    c260be9     14     final         54,826  -21.0     -21.0    -11.5      0         0      26,865
 7    c260be9     14     ECO route     \-      \-        \-       \-         \-        \-     \-
+9    c17ba2a     14     clock tree    \-      +4.9      0        +14.4      \-        \-     \-
+9    c17ba2a     14     global route  \-      -1.3      -1.3     +11.4      0         \-     \-
+9    c17ba2a     14     final         \-      +33.1     0        -1.4       0         0      \-
+9    this        14     repair 1      \-      +33.7     0        -9.3       0         0      \-
+9    this        14     repair 2      42,930  +5.4      0        +11.7      0         0      \-
 ===  ==========  =====  ============  ======  ========  =======  =========  ========  =====  ==========
 
 Cells are all cells of the synthesized netlist, SRAMs and clock gates
@@ -52,9 +57,19 @@ final row is sign-off's figure, which equalled the flow's. Its ECO route
 stopped with DRT-1231, so that row has no figures, and the whole sign-off run
 judged the final row's database.
 
-Records: ``r01_first_place.rst``, ``r02_sizing.rst``, ``r03_place.rst``,
-``r04_cts_grt.rst``, ``r06_route.rst``, ``r07_signoff.rst``.
+Run 8 is no flow run: it timed a copy of run 7's final database with wires on
+the reserved M7 tracks.
 
-``signoff.csv`` holds the main figures of run 7's whole sign-off run, written
+Run 9 rebuilt the block from synthesis. Its rows up to the final stage are the
+flow's own figures (the final row with the flow's extraction), and its repair
+rows are the final stage of each repair pass; commit "this" is the one that
+adds the run 9 record. The last row's WNS and hold are sign-off's at SS, and
+its cells are sign-off's count.
+
+Records: ``r01_first_place.rst``, ``r02_sizing.rst``, ``r03_place.rst``,
+``r04_cts_grt.rst``, ``r06_route.rst``, ``r07_signoff.rst``,
+``r08_m7_tracks.rst``, ``r09_closure.rst``.
+
+``signoff.csv`` holds the main figures of run 9's whole sign-off run, written
 by ``signoff run signoff/spiht_enc.toml --record``; the sign-off check
 ``record`` compares later runs with it.

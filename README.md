@@ -8,80 +8,81 @@ a length header, to the downlink framer at its east edge. Configuration is on
 AXI4-Lite. It is one flat ASAP7 block for 1.0 GHz at SS (0.63 V, 100 C), with 14
 lanes, about 45,000 standard cells and 20 SRAMs.
 
-![Routed layout of run 7](runs/r07_route.png)
+![Routed layout of run 9](runs/r09_route.png)
 
 The documents are in `doc/`: the specification, the interface (ports and
 registers), the integration notes and the design review.
 
 ## Status
 
-The RTL is frozen at commit `fed5e55`, and the outline is derived from the
-frozen netlist: core 289.44 x 193.05 um, die 291.60 x 195.21 um (56,923 um2).
-The design is routed, with its GDS, and the whole `signoff` run has been made
-on it in both modes. It is **not signed off**: the last whole run (run 7)
-gave SIGNOFF FAIL on timing, slew, clock pin slew, IR drop and the rtl
-check, and every miss stands in `signoff/pending` with its figure.
-The block is one flat level, so its own timing is the flat timing.
+The RTL is frozen at commit `fed5e55`, and the outline is fixed at RTL
+freeze: core 289.44 x 193.05 um, die 291.60 x 195.21 um (56,923 um2). The
+block is one flat level, so its own timing is the flat timing.
 
-The figures below come from run 7 unless the row names another run: the flow
-scripts of commit `c260be9` and the sign-off configuration of commit `6427dd3`; the runs table and the records in `runs/` give them.
+Run 9 rebuilt the block from synthesis through two passes of the repair on
+the routed database (`make repair2-final`). The whole `signoff run
+signoff/spiht_enc.toml` on its database gives **SIGNOFF PASS** (28 checks
+passed; frozen, antenna, rebuilt, levels and faults not applicable; record
+written). Timing passes in both modes at every corner. The project's own
+`make check-clock` fails on the clock tree budgets of the specification and
+on the clk and aclk balance, and both stand in `signoff/pending` as own rows.
 
-| Target | Limit | Measured | Run |
+The figures below come from run 9: the flow scripts and sign-off
+configuration of the commit that adds `runs/r09_closure.rst` (the stages up
+to the first repair pass ran on commit `c17ba2a`, whose flow differs only in
+the repair stage). The runs table and the records in `runs/` give them.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, `func` and `shift`, SS, TT and FF, extracted | WNS >= 0 | -21.0 ps at SS in `func` (one endpoint); +170 ps TT, +437 ps in `shift` | run 7, signoff `slack` |
-| Hold, both modes, every corner | >= 0 | -11.5 ps SS, -13.2 ps FF (146 endpoints) in `func`; -28.7 ps SS, -19.1 ps FF (154) in `shift` | run 7, signoff `slack` |
-| Slew, capacitance, fanout | Liberty and SDC | 40 pins over 320 ps at SS, worst 346.6 ps | run 7, signoff `electrical` |
-| Clock pin slew at TT | at most 60 ps | 102.7 ps at the core reset synchronizer's first stage | run 7, signoff `clocks` |
-| Port-register skew | within 5% or 30 ps | passes, 60.9 ps spread | run 7, signoff `clocks` |
-| clk and aclk insertion at port registers | within 20 ps | -42.3 ps at SS, -16.6 ps at FF | run 7, `make check-clock` |
-| Static IR drop | at most 3% per rail | VDD 3.47%, VSS 4.06%, at SRAM supply pins | run 7, signoff `ir` |
-| Power on the workload | reported | 196.0 mW (174.5 mW in SRAMs) at TT | run 7, signoff `power` |
-| DRC, LVS, routing | clean | pass (0 router violations) | run 7, signoff `drc`, `lvs`, `routing` |
-| Gate-level bench, equivalence | pass | 24 of 24 runs, equal to synthesis | run 7, signoff `gatesim`, `equiv` |
-| Final netlist against RTL | equal | 12 registers differ (truncation fields) | run 7, signoff `rtl` |
+| Setup, `func` and `shift`, SS, TT and FF, extracted | WNS >= 0 | worst +5.4 ps at SS in `func`; +137.0 ps TT, +198.6 ps FF; +383.8 ps at SS in `shift` | run 9, signoff `slack` |
+| Hold, both modes, every corner | >= 0 | worst +5.0 ps (FF); +11.7 ps SS, +9.1 ps TT in `func`, same in `shift` | run 9, signoff `slack` |
+| Slew, capacitance, fanout | Liberty and SDC | pass | run 9, signoff `electrical` |
+| Clock pin slew at TT | at most 60 ps | 48.4 ps | run 9, signoff `clocks` |
+| Port-register skew | within 5% or 30 ps | pass, 52.9 ps spread | run 9, signoff `clocks` |
+| clk register skew, SS and FF | 120 and 90 ps | 230.0 and 141.6 ps (fail) | run 9, `make check-clock` |
+| clk mean register insertion, SS and FF | 450 and 300 ps | 421.1 and 261.7 ps | run 9, `make check-clock` |
+| SRAM clock pin from the register mean | 75 ps | 90.4 ps SS, 80.5 ps FF (fail) | run 9, `make check-clock` |
+| clk and aclk insertion at port registers | within 20 ps | -22.1 ps at SS (fail), -7.9 ps at FF | run 9, `make check-clock` |
+| Static IR drop | at most 3% per rail | VDD 0.95%, VSS 1.01% | run 9, signoff `ir` |
+| Power on the workload | reported | 195.5 mW (174.5 mW in SRAMs) at TT | run 9, signoff `power` |
+| DRC, LVS, routing | clean | pass: 0 router violations, 0 opens or shorts, 0 deck violations (the deck ran on 120 of the die's 600 windows) | run 9, signoff `drc`, `lvs`, `routing` |
+| Gate-level bench, equivalence | pass | 24 of 24 runs, equal to synthesis | run 9, signoff `gatesim`, `equiv` |
+| Final netlist against RTL | equal | equal (6 of 6 items) | run 9, signoff `rtl` |
+| No block wire on M7 | none | none; reserved tracks empty | run 9, `make check-m7` |
 | Throughput, sustained | 8.0 coefficients per cycle | 8.000 | bench `workload` (signoff `bench_coefficients_per_cycle`) |
 | Coefficient-to-packer latency | at most 8 cycles | 7 cycles, every lane and slot | `make check-latency` |
-| Restructured packer against the reference, port trace | cycle-exact | equal on `workload` and `full` | `make check-trace` |
+| Restructured packer against the reference, port trace | cycle-exact | equal on `workload` and `full`, in both revisions | `make check-trace`, `make check-trace-eco` |
 | Control outputs after reset, four-state | no X | none unknown | `make check-xprop` |
-| Scan shift through the 8 chains | every chain | every chain shifts on the routed netlist | run 7, `make check-scan` |
-| SLVT share | at most 32% of cells | 6.5% of 54,826 cells | run 7, `make check-mix` |
-| Utilization, scan netlist | 46%, 3:2 | 45.9% placed, 48.1% routed; core 289.44 x 193.05 um | runs 6 and 7, `make check-util` |
-| Cells, sign-off count (buffers and ties aside) | within 1.5 x 96,000 | 42,834 | run 7, signoff `size` |
+| Scan shift through the 8 chains | every chain | every chain shifts on the routed netlist | run 9, `make check-scan` |
+| SLVT share | at most 32% of cells | 6.6% of 54,121 cells | run 9, `make check-mix` |
+| Utilization, scan netlist | 46%, 3:2 | 46.0% at the floorplan, 48.3% routed; core 289.44 x 193.05 um | run 9, `make check-util` |
+| Cells, sign-off count (buffers and ties aside) | within 1.5 x 96,000 | 42,930 | run 9, signoff `size` |
 | Coverage, lines and branches | 90% | 99.8% and 99.7% | signoff `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff `mutants` |
 
 ### Open items
 
-Each of these stands in `signoff/pending` with its figure.
-
-- Timing, slew and the synchronizer's clock pin. The ECO stage (`make eco`)
-  repairs them on the extracted routed database: on run 7 it buffered the
-  synchronizer's clock pin, fixed 4 slew nets, inserted 242 hold buffers and
-  brought setup to +24.7 ps by two resizes. Its detailed route stopped twice
-  with `DRT-1231` (no access point on an unmoved pin), so the ECO variant has
-  no routed database yet. Making that route finish is the first fix.
-- IR drop at the SRAMs' supply pins (VDD 3.47%, VSS 4.06%). The standard
-  cells stay under 40% of the limit. The macro grid over the plane buffers
-  needs more straps and cuts, or more feeds from M7. The drop maps are in
-  `runs/r07_signoff.rst`.
-- The clk and aclk trees are 42 ps apart at SS. Taking a link out of the aclk
-  delay chain in the ECO fixed it on a copy of run 6's database, but
-  `remove_buffers` stops inside the ECO's incremental global route
-  (`GRT-0703`).
-- The rtl check finds the eight truncation-field registers, which the RTL
-  loads with 0 and synthesis keeps as flops for the ECO, and the four header
-  bits that read them. This stays open until the ECO loads them.
-- Two mutants survive the bench. Both change only the cycle in which a word
-  appears, never its value or place in the stream (`tree_sequencer.sv` line
-  210, a level-2 load window one step wider, and `lane_packer.sv` line 60, an
-  extra zero word written after a segment that ends exactly on a word). The
-  third, `lane_packer.sv` line 92 (an open-position mask bit stuck at 1), is
-  proved equivalent by `make check-mask`, and `make check-packer` checks the
-  argument on every bench run; signoff still lists it, since its own prover
-  gives up on it. No bench run yet hides mask bit 19, so a stuck-at-1 mutant
-  there would survive.
-- `make signoff` has not yet run as one command from a clean checkout; its
-  steps ran one by one for run 7.
+- The clock tree misses the specification's budgets on the extracted
+  database: register skew 230 ps at SS against 120, from the concatenator's
+  record emit leaf (9 registers at 551 to 594 ps, where the 95th percentile
+  is 458 ps) and a few slow leaves, and the SRAM clock pins up to 90 ps from
+  the register mean against 75. The next tree build should balance the small
+  gated leaves against the register tree and feed the SRAM buffers closer to
+  their leaves.
+- clk and aclk differ by 22.1 ps at SS at the port registers (limit 20).
+  The repair's trim balances the all-register means, which it brought to
+  -2.9 ps; it should balance the port-register means instead.
+- The repair stage times the nets that it creates without parasitics, so a
+  second pass was needed to close hold. Extracting the changed nets within the
+  stage would make one pass enough.
+- The reserved-track study (`runs/r08_m7_tracks.rst`) was made on run 7's
+  database and not repeated on run 9's, whose setup margin at SS is smaller.
+- One mutant survives: an open-position mask bit that `make check-mask`
+  proves equivalent; sign-off's own prover gives up on it.
+- The ECO revision `spiht_enc_eco` is specified, modelled, patched at RTL
+  level and verified by the bench in both revisions, but its physical ECO
+  stage and sign-off configuration are not finished, and no hand-off view of
+  it exists.
 
 ## Tools
 
@@ -116,10 +117,11 @@ This is what continuous integration runs (`.ci/run`). It runs:
 make signoff
 ```
 
-This rebuilds the block from a clean checkout to its GDS and through the
-repair on the routed database (flow stages synth, floorplan, place, cts, grt,
-route, fill, final, repair and repair-final), runs `signoff run
-signoff/spiht_enc.toml --out build/signoff/full` on the repaired database, and
+This rebuilds the block from a clean checkout to its GDS and through two
+passes of the repair on the routed database (flow stages synth, floorplan,
+place, cts, grt, route, fill, final, repair, repair-final, repair2 and
+repair2-final), runs `signoff run signoff/spiht_enc.toml --out
+build/signoff/full` on the repaired database, and
 then the project's own checks on it: `check-scan`, `check-mix`, `check-clock`
 (clock tree budgets and the clk and aclk balance), `check-util`,
 `check-xprop`, `check-trace`, `check-latency`, `check-mask` and
@@ -128,11 +130,13 @@ content of its inputs is unchanged, and each saves its database.
 
 The repair stage (`make repair`, `flow/scripts/repair_routed.tcl`) reads the
 final database with its extracted parasitics. It trims the aclk delay chain
-by swapping chain buffers to SLVT, buffers far register clock pins, repairs
-slew, hold and setup, legalizes only the new and resized cells with a free
-site on each side, reroutes only the nets that changed, and retries the
-detailed route after stripping the nets around any pin that the router cannot
-reach. `make repair-final` writes its GDS and reports.
+by swapping chain buffers to SLVT, buffers the register clock pins whose slew
+is over 55 ps at SS, repairs slew, hold and setup, legalizes only the new and
+resized cells with a free site on each side, reroutes only the nets that
+changed, and retries the detailed route after stripping the nets around any
+pin that the router cannot reach, then the whole block. `make repair-final`
+writes its GDS and reports. `make repair2` and `make repair2-final` run the
+same stage again on that result, with the first pass's new nets extracted.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make report`,
 `make check`, `make image`, `make congestion-image`, `make image-final`,
