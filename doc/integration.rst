@@ -106,25 +106,25 @@ Insertion delay
 ---------------
 
 The table gives the latency from an ideal edge at each clock pin to the
-registers, on run 7's final database (commit ``1083fed``), as ``make
-check-liberty`` prints it. Earliest and latest are over every register clock
+registers, on run 9's final database, as ``make check-liberty`` prints
+it. Earliest and latest are over every register clock
 pin, the SRAMs' included, and equal the Liberty's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs. The mean is over the flip-flops, 11,225 on
 ``clk`` and 127 on ``aclk``. The figures are nominal delays without derates.
 Your driver's delay and the slope that it gives the pin come on top. Sign-off,
 which drives the pins through the SDC's ``BUFx4_ASAP7_75t_R`` and derates the
-cells, read a mean arrival of 405.3 ps on ``clk`` and 438.4 ps on ``aclk`` at
-SS in run 7.
+cells, read a mean arrival of 421.1 ps on ``clk`` and 424.0 ps on ``aclk`` at
+SS in run 9 (``make check-clock``).
 
 ===  ======  ========  =============  =========  =============
 Run  Corner  Clock     Earliest (ps)  Mean (ps)  Latest (ps)
 ===  ======  ========  =============  =========  =============
-7    SS      ``clk``   319.9          371.2      511.5
-7    SS      ``aclk``  388.8          402.3      418.4
-7    TT      ``clk``   248.9          283.9      408.5
-7    TT      ``aclk``  290.3          300.0      311.3
-7    FF      ``clk``   207.0          234.7      352.5
-7    FF      ``aclk``  234.8          242.3      250.9
+9    SS      ``clk``   323.3          387.7      566.7
+9    SS      ``aclk``  378.6          387.5      394.5
+9    TT      ``clk``   248.8          298.2      419.2
+9    TT      ``aclk``  287.6          294.6      300.4
+9    FF      ``clk``   205.8          247.4      335.6
+9    FF      ``aclk``  236.5          242.3      247.4
 ===  ======  ========  =============  =========  =============
 
 Resets
@@ -238,8 +238,9 @@ registers, while the functional constraints bound these pins by
 ``set_max_delay`` alone.
 
 ``make check-liberty`` times the block again at each corner and holds every
-arc to its own timing within 1 ps. In run 7 all three corners passed, each
+arc to its own timing within 1 ps. In run 9 all three corners passed, each
 with 712 setup and hold arcs, 228 clock-to-output arcs and 8 clock tree arcs.
+The two tables below still give run 7's figures.
 
 The views have two limits, which the check measures without judging them.
 The clock-to-output arcs leave out the resistance of the wire from each output
