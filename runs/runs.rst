@@ -31,8 +31,10 @@ Run  Commit      Lanes  Stage         Cells   WNS (ps)  TNS      Hold (ps)  Over
 9    c17ba2a     14     clock tree    \-      +4.9      0        +14.4      \-        \-     \-
 9    c17ba2a     14     global route  \-      -1.3      -1.3     +11.4      0         \-     \-
 9    c17ba2a     14     final         \-      +33.1     0        -1.4       0         0      \-
-9    this        14     repair 1      \-      +33.7     0        -9.3       0         0      \-
-9    this        14     repair 2      42,930  +5.4      0        +11.7      0         0      \-
+9    6414c0a     14     repair 1      \-      +33.7     0        -9.3       0         0      \-
+9    6414c0a        14     repair 2      42,930  +5.4      0        +11.7      0         0      \-
+10   this        14     tree a1       \-      +2.3      0        +14.9      \-        \-     \-
+10   this        14     tree a2       \-      -2.3      -2.3     +20.6      \-        \-     \-
 ===  ==========  =====  ============  ======  ========  =======  =========  ========  =====  ==========
 
 Cells are all cells of the synthesized netlist, SRAMs and clock gates
@@ -62,13 +64,18 @@ the reserved M7 tracks.
 
 Run 9 rebuilt the block from synthesis. Its rows up to the final stage are the
 flow's own figures (the final row with the flow's extraction), and its repair
-rows are the final stage of each repair pass; commit "this" is the one that
-adds the run 9 record. The last row's WNS and hold are sign-off's at SS, and
+rows are the final stage of each repair pass; commit 6414c0a adds the run 9
+record. The last row's WNS and hold are sign-off's at SS, and
 its cells are sign-off's count.
+
+Run 10 rebuilt the clock tree of run 9's placement in two attempts, a1 and
+a2, and stopped after the tree's own repair; its rows are the flow's
+``cts_func`` line with propagated clocks on placement estimates. Commit
+"this" is the one that adds the run 10 record.
 
 Records: ``r01_first_place.rst``, ``r02_sizing.rst``, ``r03_place.rst``,
 ``r04_cts_grt.rst``, ``r06_route.rst``, ``r07_signoff.rst``,
-``r08_m7_tracks.rst``, ``r09_closure.rst``.
+``r08_m7_tracks.rst``, ``r09_closure.rst``, ``r10_clock_tree.rst``.
 
 ``signoff.csv`` holds the main figures of run 9's whole sign-off run, written
 by ``signoff run signoff/spiht_enc.toml --record``; the sign-off check
