@@ -32,7 +32,7 @@ Run  Commit      Lanes  Stage         Cells   WNS (ps)  TNS      Hold (ps)  Over
 9    c17ba2a     14     global route  \-      -1.3      -1.3     +11.4      0         \-     \-
 9    c17ba2a     14     final         \-      +33.1     0        -1.4       0         0      \-
 9    6414c0a     14     repair 1      \-      +33.7     0        -9.3       0         0      \-
-9    6414c0a        14     repair 2      42,930  +5.4      0        +11.7      0         0      \-
+9    6414c0a     14     repair 2      42,930  +5.4      0        +11.7      0         0      \-
 10   this        14     tree a1       \-      +2.3      0        +14.9      \-        \-     \-
 10   this        14     tree a2       \-      -2.3      -2.3     +20.6      \-        \-     \-
 ===  ==========  =====  ============  ======  ========  =======  =========  ========  =====  ==========
