@@ -8,7 +8,7 @@ PLACED_DB = build/flow/results/asap7/spiht_enc/base/3_place.odb
 # Everything that continuous integration runs
 test: test-model test-function tb-cases-check tb-timing-check tb-eco tb-eco-timing-check \
   check-trace check-trace-eco check-latency check-xprop check-mask check-packer test-early check-mix \
-  check-sources check-scan check-placed check-stacks-selftest
+  check-sources check-scan check-placed check-stacks-selftest check-eco-cells-selftest
 
 # Reference model and the generated bench cases
 test-model:

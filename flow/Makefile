@@ -196,3 +196,6 @@ ci-place:
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports \
 	  $(WORK_HOME)/objects $(STAMPS)
+
+# Truncation ECO on the routed base
+include $(FLOW_DIR)/eco.mk

@@ -6,7 +6,7 @@
 # variant's for the ECO revision.
 REVISION ?= spiht_enc
 HANDOFF_FLOW_RESULTS = build/flow/results/asap7/spiht_enc
-HANDOFF_SIGNOFF_DB := $(shell sed -n 's/^odb *= *"\(.*\)"/\1/p' signoff/$(REVISION).toml 2>/dev/null)
+HANDOFF_SIGNOFF_DB := $(shell sed -n 's/^odb *= *"\([^$$]*\)"/\1/p' signoff/$(REVISION).toml 2>/dev/null)
 ifdef VARIANT
 HANDOFF_DB ?= $(HANDOFF_FLOW_RESULTS)/$(VARIANT)/6_final.odb
 else

@@ -1,7 +1,12 @@
 # Layout picture for the run records
 #
-# Run as: klayout -zz -rd def_file=DEF -rd lef_files="LEF ..." -rd image=PNG -rd width=W -rd height=H -r runs/picture.py
+# Run as: klayout -b -rd def_file=DEF -rd lef_files="LEF ..." -rd image=PNG -rd width=W -rd height=H -r runs/picture.py
 # Memories are drawn dark, standard cells light, the die as a frame.
+# With -rd highlight=FILE, the instances named in FILE (one per line) are
+# drawn red, each as a square of at least 2 um so that a single cell shows.
+
+import os
+import sys
 
 import pya
 
@@ -11,6 +16,7 @@ options.lefdef_config.lef_files = lef_files.split()
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE"
+options.lefdef_config.produce_inst_names = True
 source = pya.Layout()
 source.read(def_file, options)
 top = source.top_cell()
@@ -22,6 +28,17 @@ canvas = picture.create_cell("picture")
 memories = picture.layer(1, 0)
 cells = picture.layer(2, 0)
 die = picture.layer(3, 0)
+marked = picture.layer(4, 0)
+try:
+    highlight
+except NameError:
+    highlight = ""
+names = set()
+if highlight:
+    with open(highlight) as listing:
+        names = {line.strip() for line in listing if line.strip()}
+seen = set()
+half = int(1.0 / source.dbu)
 # The memories' LEFs carry no drawn outline, so their boxes come from their sizes (um)
 MEMORY_SIZE = {"fakeram_256x128": (16.72, 84.0), "fakeram_256x64": (16.72, 42.0)}
 for instance in top.each_inst():
@@ -33,6 +50,20 @@ for instance in top.each_inst():
         canvas.shapes(memories).insert(outline.transformed(instance.trans))
     elif not name.startswith(("TAPCELL", "FILLER", "DECAP")):
         canvas.shapes(cells).insert(box)
+    if names:
+        properties = source.properties(instance.prop_id) if instance.prop_id else []
+        instance_name = properties[0][1] if properties else ""
+        if instance_name in names:
+            seen.add(instance_name)
+            centre = box.center()
+            canvas.shapes(marked).insert(pya.Box(centre.x - half, centre.y - half,
+                                                 centre.x + half, centre.y + half))
+if names and seen != names:
+    # KLayout ends with status 0 on SystemExit, so the script leaves by os._exit
+    sys.stderr.write("picture: %d highlighted instances not found in the DEF, %s first\n"
+                     % (len(names - seen), sorted(names - seen)[0]))
+    sys.stderr.flush()
+    os._exit(1)
 canvas.shapes(die).insert(top.bbox())
 
 # Draw
@@ -43,7 +74,7 @@ index = view.create_layout(True)
 view.cellview(index).layout().assign(picture)
 view.cellview(index).cell = view.cellview(index).layout().top_cell()
 view.clear_layers()
-styles = {2: (0xaed6f1, 0), 1: (0x1b2631, 0), 3: (0x000000, 1)}
+styles = {2: (0xaed6f1, 0), 1: (0x1b2631, 0), 3: (0x000000, 1), 4: (0xe74c3c, 0)}
 for number, (colour, dither) in styles.items():
     properties = pya.LayerPropertiesNode()
     properties.source = "%d/0@%d" % (number, index + 1)

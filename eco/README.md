@@ -97,3 +97,103 @@ ECO.
 Only RTL simulation was run. The ECO has not been placed, routed or proved
 equivalent to a netlist, and the testbench's own ECO runs are not part of these
 targets.
+
+## Physical ECO
+
+The physical ECO changes the routed base database into the ECO netlist, with
+the clock tree, power grid, macros, pins and every unchanged cell left where
+they are. The flow's make file takes the targets below once it includes the
+ECO fragment:
+
+```
+include $(FLOW_DIR)/eco.mk
+```
+
+at the end of `flow/Makefile`. You run them from `flow/` (`make -C flow eco`)
+after `make eco-rtl`. Each step is stamped like the flow's stages and runs
+again only when its inputs change.
+
+| Target | What it does | Output |
+|---|---|---|
+| `eco-synth` | the flow's `synth` on `build/eco/rtl`, with the base's script and settings | `build/eco_phys/flow/results/asap7/spiht_enc/base/1_2_yosys.v` |
+| `eco-names` | repeats both syntheses with the registers and the netlist before ABC dumped, and compares each netlist with the one it names | `build/eco_phys/names/` |
+| `eco-patch` | dumps the base database and the ECO netlist, and computes the patch | `build/eco_phys/patch/patch.tcl`, `patch.json` |
+| `eco` | applies the patch to the base database, places, routes and repairs it | `results/asap7/spiht_enc/eco/5_route.odb`, `5_route.sdc` |
+| `eco-final` | `final-steps` of the eco variant | `results/asap7/spiht_enc/eco/6_final.odb`, `6_final.gds` |
+
+`ECO_BASE_DB` names the database to patch. It defaults to the final database
+of the variant that the base is signed off on (`ECO_BASE_VARIANT`, now
+`repair2`), and a placed database serves for a trial, in which the routing
+steps are left out. `ECO_CELL_LIMIT` (400) is the disturbance
+that the stage accepts.
+
+### The patch
+
+`flow/scripts/eco_patch.py` works on the base database as it is, with its
+buffers, resized gates and scan chains. Registers are paired by name. Where
+synthesis kept another name for merged registers, the names that each
+register output had before mapping pair them. Both netlists are simulated on
+16,384 random patterns from the paired registers, ports and macro outputs,
+and every register's next state, clock-gate enable, macro input and output
+port whose values differ is an end point to change.
+
+A register that the ECO drops is held at the constant that makes the most
+end points agree, through a tie cell on its output. This is how the stall
+flop goes. Registers that are read only behind the held one (the
+sequencer's `level1_hold` registers) stay as they are. The patch then
+reuses the base gates around each change:
+
+1. Where a gate of the ECO netlist before ABC joins a signal the base has to
+   one it lacks, such as the mask on a lane's counter input, the base gates
+   that read the old signal read the new one instead. A replacement is kept
+   only if it brings the changed end points closer to the ECO's values.
+2. An end point still apart is gated with a condition of one or two ECO
+   signals, and a condition shared by several end points is moved back to an
+   input that they share, such as a lane's reset of its low `seg_bits`.
+3. Whatever is left is copied from the mapped ECO netlist.
+
+New logic is built from the ECO netlist before ABC or after it, whichever
+takes fewer cells, and every net whose function the base already has is
+reused. New flops are `SDFHx1`, clocked from the nearest leaf net of their
+clock (`clk`, or the record's `done_clk` gate), and each joins the scan chain
+just ahead of the nearest flop on that leaf. Base cells left without loads
+stay where they are, since every removed cell counts against the disturbance
+limit; with `--sweep` the generator removes them and passes a removed flop's
+chain around it. Before the patch is written, the patched base is simulated
+again on other patterns and must equal the ECO netlist at every end point.
+
+### The stage
+
+`flow/scripts/eco_stage.tcl` removes the fillers, applies the patch and
+legalizes only the new cells, with every base cell locked and one free site
+on each side of each new cell. It strips the wires of every net whose pins
+changed or whose cells moved, gives them new guides by incremental global
+route, and runs the detailed router, which keeps the wires of the other nets
+unless one breaks a rule beside a new wire. On DRT-1231 it strips the nets
+around the named pin and routes again, as the repair stage does. It then
+extracts the routed wires and times the patch, and repairs slew, hold (margin
+`ECO_HOLD_MARGIN`, 2 ps) and setup (margin `ECO_SETUP_MARGIN`, 10 ps) on the
+extracted parasitics, in up to `ECO_REPAIR_ROUNDS` rounds (2), each placed,
+routed and extracted like the patch. The margins lie below the base's own
+worst slack, so that the base's paths are left alone. The stage counts the
+cells added, removed, resized and moved since the base in `8_eco_cells.txt`
+(a cell that is both resized and moved counts twice), fills the rows and
+writes the eco variant's routed database. `make -C flow check-eco-cells`
+holds the count to `ECO_CELL_LIMIT`, and `check-eco-cells-selftest` shows it
+failing on `tests/cases/eco_cells_over.txt` (409 cells).
+
+### Sign-off
+
+`signoff/spiht_enc_eco.toml` reads the eco variant's final database, with
+`build/eco_phys/flow/results/asap7/spiht_enc/base/1_2_yosys.v` as the
+synthesized netlist and `eco/design.json` as the design. The design
+description lists the patched copy in `build/eco/rtl` and runs the ECO bench
+(`+define ECO` and the runs of `tb/eco_bench.json`), so `make eco-rtl` must
+come first. `[frozen]` compares the result with the same base database
+(`base_odb`) and keeps the ports, pins, pin order, outline and clock tree, with
+the new flops and the stall flop excepted. The paths are `[vars]`, so a trial
+can be judged with, for example, `-D eco_odb=... -D base_odb=...`.
+
+### Results
+
+The run records in `runs/` give the figures of each run of the stage.
