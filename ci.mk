@@ -3,10 +3,12 @@
 SIGNOFF_CONFIG = signoff/spiht_enc.toml
 PLACED_DB = build/flow/results/asap7/spiht_enc/base/3_place.odb
 
-.PHONY: test test-model test-function test-early check-sources check-placed
+.PHONY: test test-model test-function test-early check-sources check-placed check-eco-design \
+  check-eco-design-selftest
 
 # Everything that continuous integration runs
 test: test-model test-function tb-cases-check tb-timing-check tb-eco tb-eco-timing-check \
+  check-eco-design check-eco-design-selftest \
   check-trace check-trace-eco check-latency check-xprop check-mask check-packer test-early check-mix \
   check-sources check-scan check-placed check-stacks-selftest check-eco-cells-selftest
 
@@ -14,6 +16,17 @@ test: test-model test-function tb-cases-check tb-timing-check tb-eco tb-eco-timi
 test-model:
 	python3 -m pytest -q model/tests
 	python3 model/generate_cases.py --check
+
+# ECO design description, generated from design.json and tb/eco_bench.json
+check-eco-design:
+	python3 eco/make_design.py --check
+
+# The check must find the stale copy of the description, with its old run list
+check-eco-design-selftest:
+	@python3 eco/make_design.py --check --design tests/cases/eco_design_stale.json; status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "FAIL: check-eco-design ended with status $$status on tests/cases/eco_design_stale.json, not 1"; exit 1; fi
+	@echo "PASS: check-eco-design fails on tests/cases/eco_design_stale.json"
 
 # Lock, design description, bench, coverage and mutants
 test-function:

@@ -732,7 +732,9 @@ by one changes at least one case. The base cases ``random``, ``zero``,
 ``gaps``, ``budget``, ``dark`` and ``refine`` cannot fill a buffer whatever the
 output does, because two segments' words stay below 249 in every lane, so the
 ECO revision must send their streams unchanged. The ``workload`` run fills no
-buffer either, since the base revision runs it without a stall. The runs of
-``dense`` and ``full`` hold ``out_ready`` low and fill buffers, so their
-streams in the ECO revision depend on the output's timing and are not
-predicted. The ECO cases have not yet run on the ECO RTL.
+buffer either, since the base revision runs it without a stall. ``dense``,
+``full`` and the bench's ``plane_fill`` fill buffers, so in the ECO revision
+the bench holds ``out_ready`` as for the ``eco_`` cases, and the model codes
+their ECO streams for that output. The bench runs every base run in the ECO
+revision too, with the ``eco_`` cases carried by the runs that hold the output;
+the bench's description lists how (``tb/README.rst``, section Revisions).

@@ -58,16 +58,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=random",
+      "+test=zero_stall",
+      "+test=dense_stall",
       "+test=gaps",
-      "+test=eco_rebuild",
-      "+test=eco_consecutive",
-      "+test=eco_waiting",
-      "+test=eco_budget",
-      "+test=eco_late",
-      "+test=eco_freed",
-      "+test=eco_kept",
-      "+test=eco_reset_core",
-      "+test=eco_reset_bus",
+      "+test=full",
+      "+test=budget",
+      "+test=dark",
+      "+test=refine",
+      "+test=reset_core",
+      "+test=reset_bus",
       "+test=axi"
     ],
     "defines": [

@@ -57,9 +57,9 @@ CASES = [
      "base", packer_extra_word(6), ["full"], "timing:"),
     ("packer_extra_word_plane1", "the same in plane 1", "base", packer_extra_word(1), ["full"], "timing:"),
     ("eco_stall_kept", "eco revision that still stalls on a full buffer", "eco", eco_stall_kept,
-     ["eco_rebuild", "eco_waiting"], "before both bank pairs were full"),
+     ["dense_stall", "full"], "before both bank pairs were full"),
     ("eco_plane_kept", "eco revision whose truncation plane survives a core reset", "eco", eco_plane_kept,
-     ["eco_reset_core"], "output:"),
+     ["reset_core"], "output:"),
 ]
 
 

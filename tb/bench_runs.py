@@ -140,7 +140,15 @@ def selected_runs(bench, names):
     return runs
 
 
-def record_references(binary, runs, period, folder, revision, check):
+def orphan_references(runs, revision):
+    # Find the revision's timing files that no run records
+    names = {f"{timing_name(plusargs, revision)}.timing.hex" for plusargs in runs}
+    files = [path for path in sorted(CASES_DIR.glob("*.timing.hex"))
+             if path.name.startswith("eco_") == (revision == "eco") and path.name not in names]
+    return [path for path in files if path.read_text().startswith(BANNER)]
+
+
+def record_references(binary, runs, period, folder, revision, check, every_run):
     # Keep each run's printed changes, or compare them with the committed file
     stale = 0
     for plusargs in runs:
@@ -162,6 +170,15 @@ def record_references(binary, runs, period, folder, revision, check):
         else:
             path.write_text(text)
             step(f"  {plusargs}: {len(changes) - 1} changes to cycle {end_cycle}, wrote {shown(path)}")
+
+    # Remove or report the files of runs that the bench no longer has
+    for path in orphan_references(runs, revision) if every_run else []:
+        if check:
+            stale += 1
+            step(f"  {shown(path)}: no run of the {revision} bench records it")
+        else:
+            path.unlink()
+            step(f"  removed {shown(path)}, which no run records")
     if stale:
         raise BenchError(f"{stale} timing references are not current, rerun tb/bench_runs.py record")
 
@@ -222,7 +239,8 @@ def main():
                 raise BenchError(f"{wrong} of {len(runs)} runs " +
                                  ("failed" if arguments.expect_fail is None else "were not caught"))
         else:
-            record_references(binary, runs, period, folder, arguments.revision, arguments.mode == "check")
+            record_references(binary, runs, period, folder, arguments.revision, arguments.mode == "check",
+                              not arguments.runs)
     except BenchError as error:
         step(f"FAIL: {error}")
         step(f"time {time.monotonic() - start:.0f} s")

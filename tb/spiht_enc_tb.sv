@@ -15,8 +15,8 @@ module spiht_enc_tb;
   localparam int STALL_CYCLES = 3000;
   localparam int NEVER = 1000000;
 
-  // The eco cases are coded with out_ready held low this long, so that every
-  // segment is coded while the one before it waits in the output
+  // The ECO streams of filling cases are coded with out_ready held low this
+  // long, so that every segment is coded while the one before it waits in the output
   localparam int HOLD_CYCLES = 2000;
 
   // Cycles from the first input word to a reset in eco_consecutive's segment 1
@@ -84,7 +84,6 @@ module spiht_enc_tb;
   bit    expect_input_stall = 1'b0;
   bit    core_reset_test = 1'b0;
   bit    bus_reset_test = 1'b0;
-  bit    budget_once = 1'b0;
   bit    reset_in_truncation = 1'b0;
   bit    record_timing = 1'b0;
   int    ready_percent = 100;
@@ -297,6 +296,12 @@ module spiht_enc_tb;
         stall_fall_seen = 1'b1;
         stall_fall_cycle = cycle;
         words_at_stall_fall = taken_count;
+
+        // With no plane coded, or with no stall on a full buffer, only the two
+        // records and both bank pairs stop the input
+        if ((case_names[0] == "zero" || revision == "eco") && taken_count < 4 * SEGMENT_WORDS) begin
+          fail($sformatf("in_ready fell after %0d words, before both bank pairs were full", taken_count));
+        end
       end
     end
 
@@ -362,27 +367,30 @@ module spiht_enc_tb;
     end else if (test_name == "reset_bus") begin
       case_names = '{"random"};
       bus_reset_test = 1'b1;
-    end else if (test_name == "eco_reset_core" || test_name == "eco_reset_bus") begin
-      case_names = '{"eco_consecutive"};
-      hold_cycles = HOLD_CYCLES;
-      budget_once = 1'b1;
-      core_reset_test = test_name == "eco_reset_core";
-      bus_reset_test = test_name == "eco_reset_bus";
-      reset_in_truncation = 1'b1;
-    end else if (test_name.substr(0, 3) == "eco_") begin
-      case_names = '{test_name};
-      hold_cycles = HOLD_CYCLES;
-      budget_once = 1'b1;
     end else if (test_name != "axi") begin
       fail($sformatf("unknown test '%s'", test_name));
     end
 
-    // Keep each revision to the runs whose streams its model gives
-    if (revision == "base" && test_name.substr(0, 3) == "eco_") begin
-      fail($sformatf("test %s runs in the eco revision only", test_name));
-    end
-    if (revision == "eco" && (test_name == "dense_stall" || test_name == "full")) begin
-      fail($sformatf("%s fills plane buffers at times that the eco model does not predict", test_name));
+    // Hold the output where the ECO revision fills buffers, and add the eco cases.
+    // The model predicts a fill only with every segment coded while the one
+    // before it waits whole in the output, so these runs give up their own
+    // out_ready patterns in the ECO revision.
+    if (revision == "eco") begin
+      if (test_name == "dense_stall") begin
+        case_names = '{"dense", "eco_rebuild", "eco_consecutive", "eco_waiting", "eco_late", "eco_budget",
+                       "eco_freed", "eco_kept"};
+        stall_cycles = 0;
+        hold_cycles = HOLD_CYCLES;
+        expect_input_stall = 1'b1;
+      end else if (test_name == "full") begin
+        case_names = '{"full", "plane_fill"};
+        ready_percent = 100;
+        hold_cycles = HOLD_CYCLES;
+      end else if (test_name == "reset_core" || test_name == "reset_bus") begin
+        case_names = '{"eco_consecutive", "random"};
+        hold_cycles = HOLD_CYCLES;
+        reset_in_truncation = 1'b1;
+      end
     end
   endtask
 
@@ -392,8 +400,13 @@ module spiht_enc_tb;
     int first_word;
     int first_budget;
 
+    // Take the ECO stream of a base case from its own file
     stem = {"tests/cases/", name};
-    u_checker.load_expected({stem, ".out.hex"});
+    if (revision == "eco" && name.substr(0, 3) != "eco_") begin
+      u_checker.load_expected({stem, ".eco.out.hex"});
+    end else begin
+      u_checker.load_expected({stem, ".out.hex"});
+    end
 
     if (input_count == 0) begin
       for (int index = 0; index < MAX_WORDS; index++) begin
@@ -424,9 +437,12 @@ module spiht_enc_tb;
   endtask
 
   // Budget for segment k, written after the first word of segment k - 1
+  // With the output held, segment k is complete by then and its header follows
+  // within 8 words, so write the budget once segment k - 2 is sent instead, when
+  // segment k has just taken its record and is about 500 cycles from its header.
   task automatic run_budget_schedule();
     for (int segment = 1; segment < budget_count; segment++) begin
-      while (u_checker.segments_started < segment) begin
+      while (hold_cycles == 0 ? u_checker.segments_started < segment : u_checker.segments_done < segment - 1) begin
         @(posedge clk);
       end
       u_axi.write_register(BUDGET_OFFSET, {16'h0, budgets[segment]}, 4'hF, OKAY);
@@ -443,13 +459,13 @@ module spiht_enc_tb;
   endtask
 
   // Core reset in mid-traffic, with an AXI read while the core is held
-  task automatic run_core_reset();
+  task automatic run_core_reset(input bit in_truncation);
     int trigger;
     int unsigned fall_cycle;
     bit offered;
 
     trigger = u_checker.segment_length[0] + u_checker.segment_length[1] / 2;
-    if (reset_in_truncation) begin
+    if (in_truncation) begin
       wait_into_truncation();
     end else begin
       do begin
@@ -487,11 +503,11 @@ module spiht_enc_tb;
   endtask
 
   // Bus reset with a write and a read in flight, while the stream runs
-  task automatic run_bus_reset();
+  task automatic run_bus_reset(input bit in_truncation);
     int trigger;
 
     trigger = u_checker.segment_length[0] + u_checker.segment_length[1] / 2;
-    if (reset_in_truncation) begin
+    if (in_truncation) begin
       wait_into_truncation();
     end else begin
       while (u_checker.words_seen < trigger) begin
@@ -536,17 +552,20 @@ module spiht_enc_tb;
     int segments;
 
     segments = u_checker.expected_segments;
-    if (budget_schedule || budget_once) begin
+    if (budget_schedule) begin
       u_axi.write_register(BUDGET_OFFSET, {16'h0, budgets[0]}, 4'hF, OKAY);
       u_axi.read_register(BUDGET_OFFSET, clamp({16'h0, budgets[0]}), OKAY);
     end
 
-    // The eco cases are coded with BUDGET set once
-    if (budget_once) begin
-      for (int segment = 1; segment < budget_count; segment++) begin
-        if (budgets[segment] != budgets[0]) begin
-          fail($sformatf("segment %0d's budget differs from the first, which is set once", segment));
-        end
+    // Check that each budget can be written before its segment's header. With
+    // the output held, segment 1's cannot, and without a schedule BUDGET keeps
+    // its reset value.
+    if (budget_schedule && hold_cycles > 0 && budget_count > 1 && budgets[1] != budgets[0]) begin
+      fail("segment 1's budget differs from segment 0's in a run with the output held");
+    end
+    for (int segment = 0; segment < budget_count && !budget_schedule; segment++) begin
+      if (clamp({16'h0, budgets[segment]}) != 32'(CEILING_BYTES)) begin
+        fail($sformatf("segment %0d needs a budget schedule for its budget of %0d bytes", segment, budgets[segment]));
       end
     end
     @(posedge clk);
@@ -559,11 +578,17 @@ module spiht_enc_tb;
         if (budget_schedule) begin
           run_budget_schedule();
         end
+        if (core_reset_test && reset_in_truncation) begin
+          run_core_reset(1'b1);
+        end
         if (core_reset_test) begin
-          run_core_reset();
+          run_core_reset(1'b0);
+        end
+        if (bus_reset_test && reset_in_truncation) begin
+          run_bus_reset(1'b1);
         end
         if (bus_reset_test) begin
-          run_bus_reset();
+          run_bus_reset(1'b0);
         end
         actions_done = 1'b1;
       end
@@ -607,12 +632,6 @@ module spiht_enc_tb;
     end
     if (stall_fall_seen) begin
       $display("in_ready fell at cycle %0d after %0d words", stall_fall_cycle - 1, words_at_stall_fall);
-
-      // With no plane coded, or with no stall on a full buffer, only the two
-      // records and both bank pairs stop the input
-      if ((case_names[0] == "zero" || revision == "eco") && words_at_stall_fall < 4 * SEGMENT_WORDS) begin
-        fail($sformatf("in_ready fell after %0d words, before both bank pairs were full", words_at_stall_fall));
-      end
     end
     if (expect_input_stall) begin
       if (in_ready_low_cycles == 0) begin
@@ -813,7 +832,13 @@ module spiht_enc_tb;
     end
     configure();
     $display("test %s, %s revision", test_name, revision);
+
+    // Start every case after the first of a held run behind a blank segment,
+    // which holds no buffer words, so that the case is coded as the model codes it alone
     foreach (case_names[index]) begin
+      if (hold_cycles > 0 && index > 0) begin
+        load_case("blank");
+      end
       load_case(case_names[index]);
     end
 

@@ -189,9 +189,12 @@ failing on `tests/cases/eco_cells_over.txt` (409 cells).
 synthesized netlist and `eco/design.json` as the design. The design
 description lists the patched copy in `build/eco/rtl` and runs the ECO bench
 (`+define ECO` and the runs of `tb/eco_bench.json`), so `make eco-rtl` must
-come first. `[frozen]` compares the result with the same base database
-(`base_odb`) and keeps the ports, pins, pin order, outline and clock tree, with
-the new flops and the stall flop excepted. The paths are `[vars]`, so a trial
+come first. The description is generated: run `python3 eco/make_design.py`
+after you change `design.json` or `tb/eco_bench.json`, and
+`make check-eco-design` to confirm that the committed file is current.
+`[frozen]` compares the result with the same base database (`base_odb`) and
+keeps the ports, pins, pin order, outline and clock tree, with the new flops
+and the stall flop excepted. The paths are `[vars]`, so a trial
 can be judged with, for example, `-D eco_odb=... -D base_odb=...`.
 
 ### Results
