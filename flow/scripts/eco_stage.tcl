@@ -293,29 +293,36 @@ report_checks -path_delay min -digits 1 -corner fast -fields {fanout cap}
 # Count the cells added, removed, resized and moved since the base
 set counts [dict create added 0 removed 0 resized 0 moved 0]
 set seen [dict create]
+set listing [open $::env(RESULTS_DIR)/8_eco_cells_list.txt w]
 foreach inst [$block getInsts] {
   if {[is_filler $inst]} {
     continue
   }
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
   dict set seen $name 1
   if {![dict exists $base_cells $name]} {
     dict incr counts added
+    puts $listing "added $name $master"
     continue
   }
-  lassign [dict get $base_cells $name] location master
-  if {$master ne [[$inst getMaster] getName]} {
+  lassign [dict get $base_cells $name] location base_master
+  if {$base_master ne $master} {
     dict incr counts resized
+    puts $listing "resized $name $master $base_master"
   }
   if {$location ne [$inst getLocation]} {
     dict incr counts moved
+    puts $listing "moved $name $master"
   }
 }
 dict for {name state} $base_cells {
   if {![dict exists $seen $name]} {
     dict incr counts removed
+    puts $listing "removed $name [lindex $state 1]"
   }
 }
+close $listing
 set total [tcl::mathop::+ {*}[dict values $counts]]
 puts "ECO disturbance: [dict get $counts added] added, [dict get $counts removed] removed,\
   [dict get $counts resized] resized, [dict get $counts moved] moved, $total in all "
