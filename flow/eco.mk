@@ -17,6 +17,10 @@ ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 2
 ECO_REPAIR_ROUNDS ?= 2
 
+# Slew limit in ps that the patch's own cells are sized to, less SLEW_MARGIN:
+# the Liberty max_transition of every output pin of the cells in use
+ECO_SLEW_LIMIT ?= 320
+
 # The router's result depends on its thread count, so the stage always runs on this many
 ECO_CORES ?= 8
 
@@ -79,7 +83,8 @@ eco: eco-patch
 	  $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/stage_timing.tcl $(SDC) -- \
 	  $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=8_eco FLOW_VARIANT=eco \
 	  ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH_TCL=$(ECO_PATCH)/patch.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS)
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
+	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
 
 # Final database, GDS and timing of the eco variant
 eco-final: eco

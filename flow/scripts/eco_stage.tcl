@@ -231,6 +231,83 @@ proc load_extracted {name} {
   }
 }
 
+# Stronger masters of a cell's family and threshold voltage, smallest first
+# The flow's dont-use patterns hold, so a flop or an excluded drive is never chosen.
+proc stronger_masters {master} {
+  if {![regexp {^(.*?)x(p?\d+(p\d+)?f?)_ASAP7_75t_(\w+)$} $master -> family - - vt]} {
+    return {}
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set found {}
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x(p?\\d+(p\\d+)?f?)_ASAP7_75t_${vt}\$" $name]} {
+      continue
+    }
+    set excluded 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    set cell_area [get_property $cell area]
+    if {!$excluded && $cell_area > $area && ![dict exists $found $name]} {
+      dict set found $name $cell_area
+    }
+  }
+  set order [lsort -real -stride 2 -index 1 [lsort -stride 2 -index 0 $found]]
+  return [dict keys $order]
+}
+
+# Worst slew on the nets that a cell drives
+proc driven_slew {name} {
+  set worst 0.0
+  set outputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"]
+  foreach net [get_nets -quiet -of_objects $outputs] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Drive the patch's nets with the patch's own cells
+# A new cell whose nets are slower than the Liberty limit less the slew
+# margin takes the next stronger master of its family, until its nets meet
+# that or no stronger master is left. A new cell counts as added whatever its
+# master, so this costs nothing against the disturbance limit, where a slew
+# buffer costs one cell.
+proc size_new_cells {names} {
+  set block [ord::get_db_block]
+  set limit [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+  set resized 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "patch cell $name is not in the database"
+    }
+    set before [[$inst getMaster] getName]
+    set slew [driven_slew $name]
+    foreach master [stronger_masters $before] {
+      if {$slew <= $limit} {
+        break
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      set slew [driven_slew $name]
+    }
+    set after [[$inst getMaster] getName]
+    if {$after ne $before} {
+      incr resized
+      puts "ECO sizing: $name $before -> $after, worst driven slew [format %.1f $slew] ps"
+    }
+  }
+  puts "ECO sizing: $resized new cells resized for slew"
+  return $resized
+}
+
 # Repair slew, hold and setup on the extracted wires
 # The estimate comes first, so that the resizer estimates the nets it
 # changes instead of falling back to wire load models. The delay cells are
@@ -241,19 +318,20 @@ proc repair_routed {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  size_new_cells $::patch_cells
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
   if {[sta::worst_slack_scene slow max] < $::env(ECO_SETUP_MARGIN) * 1e-12} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning -verbose
   }
 }
 
-# Tell whether setup or hold misses
+# Tell whether setup, hold or slew misses
 proc missed {} {
   return [expr {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene slow min] < 0
-                || [sta::worst_slack_scene fast min] < 0}]
+                || [sta::worst_slack_scene fast min] < 0 || [sta::max_slew_violation_count] > 0}]
 }
 
 # Lay out the patch
@@ -264,9 +342,14 @@ global_route -start_incremental
 source $::env(ECO_PATCH_TCL)
 puts "ECO patch: [llength $patch_cells] cells added"
 
-# Legalize the patch, route it and time it
+# Legalize the patch, size its cells on placement estimates, route it and time it
 set placed [place_changed $base_cells]
 puts "ECO patch: $placed cells legalized"
+estimate_parasitics -placement
+if {[size_new_cells $patch_cells] > 0} {
+  set placed [place_changed $base_cells]
+  puts "ECO patch: $placed cells legalized after sizing"
+}
 route_nets [changed_nets $base_pins $base_cells]
 load_extracted 8_eco_patch
 report_stage_timing eco_patch

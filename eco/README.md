@@ -171,10 +171,17 @@ changed or whose cells moved, gives them new guides by incremental global
 route, and runs the detailed router, which keeps the wires of the other nets
 unless one breaks a rule beside a new wire. On DRT-1231 it strips the nets
 around the named pin and routes again, as the repair stage does. It then
-extracts the routed wires and times the patch, and repairs slew, hold (margin
+extracts the routed wires and times the patch. Before the patch is routed
+(on placement estimates) and at the start of each repair round (on the
+extracted wires), every new cell whose nets are slower than 320 ps less the
+slew margin (`ECO_SLEW_LIMIT`, `SLEW_MARGIN`) takes the next stronger master
+of its family until they are not, since a new cell counts once whatever its
+size and a slew buffer counts as another cell. A repair round runs while
+setup, hold or slew misses, and repairs slew, hold (margin
 `ECO_HOLD_MARGIN`, 2 ps) and setup (margin `ECO_SETUP_MARGIN`, 10 ps) on the
 extracted parasitics, in up to `ECO_REPAIR_ROUNDS` rounds (2), each placed,
-routed and extracted like the patch. The margins lie below the base's own
+routed and extracted like the patch. The setup repair neither removes base
+buffers nor clones gates, since each removed or added cell counts. The margins lie below the base's own
 worst slack, so that the base's paths are left alone. The stage counts the
 cells added, removed, resized and moved since the base in `8_eco_cells.txt`
 (a cell that is both resized and moved counts twice), fills the rows and
