@@ -308,17 +308,56 @@ proc size_new_cells {names} {
   return $resized
 }
 
+# Size the patch's own cells for setup, with every base cell kept as it is
+# Only new cells may change master, so the disturbance does not grow; no
+# buffer is added, removed or cloned. New flops may take a stronger scan
+# flop than the flow's lists allow elsewhere.
+proc size_new_cells_for_setup {names} {
+  set block [ord::get_db_block]
+  set new [dict create]
+  foreach name $names {
+    dict set new $name 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  set flops [get_lib_cells */SDFHx*_ASAP7_75t_L]
+  unset_dont_use $flops
+  set before [sta::worst_slack_scene slow max]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+  set_dont_use $flops
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  puts "ECO sizing: worst setup slack [format %.1f [expr {$before * 1e12}]] ps before sizing the new cells,\
+    [format %.1f [expr {[sta::worst_slack_scene slow max] * 1e12}]] ps after"
+}
+
 # Repair slew, hold and setup on the extracted wires
 # The estimate comes first, so that the resizer estimates the nets it
 # changes instead of falling back to wire load models. The delay cells are
 # freed for the hold repair only, as in the repair stage. The margins are
 # small, so that paths of the base are left alone.
-proc repair_routed {spef} {
+proc load_for_repair {spef} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
-  size_new_cells $::patch_cells
+}
+
+# A cell replaced outside the resizer leaves the parasitics stale (EST-0104),
+# so they are loaded again after the slew sizing.
+proc repair_routed {spef} {
+  load_for_repair $spef
+  if {[size_new_cells $::patch_cells] > 0} {
+    load_for_repair $spef
+  }
+  size_new_cells_for_setup $::patch_cells
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -347,9 +386,11 @@ set placed [place_changed $base_cells]
 puts "ECO patch: $placed cells legalized"
 estimate_parasitics -placement
 if {[size_new_cells $patch_cells] > 0} {
-  set placed [place_changed $base_cells]
-  puts "ECO patch: $placed cells legalized after sizing"
+  estimate_parasitics -placement
 }
+size_new_cells_for_setup $patch_cells
+set placed [place_changed $base_cells]
+puts "ECO patch: $placed cells legalized after sizing"
 route_nets [changed_nets $base_pins $base_cells]
 load_extracted 8_eco_patch
 report_stage_timing eco_patch
