@@ -351,17 +351,21 @@ proc load_for_repair {spef} {
 }
 
 # A cell replaced outside the resizer leaves the parasitics stale (EST-0104),
-# so they are loaded again after the slew sizing.
+# so they are loaded again after the slew sizing. The sizing for setup comes
+# after the hold repair, just before the setup repair: run ahead of
+# repair_design, it left repair_design taking its parasitics from the
+# incremental global route, which holds no tree for the base's routed nets,
+# and repair_design stopped (RSZ-0074 on a net of 66 pins).
 proc repair_routed {spef} {
   load_for_repair $spef
   if {[size_new_cells $::patch_cells] > 0} {
     load_for_repair $spef
   }
-  size_new_cells_for_setup $::patch_cells
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+  size_new_cells_for_setup $::patch_cells
   if {[sta::worst_slack_scene slow max] < $::env(ECO_SETUP_MARGIN) * 1e-12} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning -verbose
   }
