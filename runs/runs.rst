@@ -33,8 +33,10 @@ Run  Commit      Lanes  Stage         Cells   WNS (ps)  TNS      Hold (ps)  Over
 9    c17ba2a     14     final         \-      +33.1     0        -1.4       0         0      \-
 9    6414c0a     14     repair 1      \-      +33.7     0        -9.3       0         0      \-
 9    6414c0a     14     repair 2      42,930  +5.4      0        +11.7      0         0      \-
-10   this        14     tree a1       \-      +2.3      0        +14.9      \-        \-     \-
-10   this        14     tree a2       \-      -2.3      -2.3     +20.6      \-        \-     \-
+10   48b3e41     14     tree a1       \-      +2.3      0        +14.9      \-        \-     \-
+10   48b3e41     14     tree a2       \-      -2.3      -2.3     +20.6      \-        \-     \-
+11   f0764be     14     repair 2      42,930  +5.4      0        +11.7      0         0      \-
+11   3bf0f8e     14     ECO patch     \-      -119.1    -1069.9  -35.1      \-        0      \-
 ===  ==========  =====  ============  ======  ========  =======  =========  ========  =====  ==========
 
 Cells are all cells of the synthesized netlist, SRAMs and clock gates
@@ -70,12 +72,17 @@ its cells are sign-off's count.
 
 Run 10 rebuilt the clock tree of run 9's placement in two attempts, a1 and
 a2, and stopped after the tree's own repair; its rows are the flow's
-``cts_func`` line with propagated clocks on placement estimates. Commit
-"this" is the one that adds the run 10 record.
+``cts_func`` line with propagated clocks on placement estimates.
+
+Run 11 rebuilt run 9 from an empty build folder; its database has run 9's
+SHA-256, and its row is sign-off's, as run 9's last. Its ECO row is the ECO
+stage's ``eco_patch`` line on the routed, extracted patch; the stage stopped
+in its first repair round, so the row has no cell count.
 
 Records: ``r01_first_place.rst``, ``r02_sizing.rst``, ``r03_place.rst``,
 ``r04_cts_grt.rst``, ``r06_route.rst``, ``r07_signoff.rst``,
-``r08_m7_tracks.rst``, ``r09_closure.rst``, ``r10_clock_tree.rst``.
+``r08_m7_tracks.rst``, ``r09_closure.rst``, ``r10_clock_tree.rst``,
+``r11_eco.rst``.
 
 ``signoff.csv`` holds the main figures of run 9's whole sign-off run, written
 by ``signoff run signoff/spiht_enc.toml --record``; the sign-off check

@@ -31,6 +31,11 @@ The figures below come from run 9: the flow scripts and sign-off
 configuration of the commit that adds `runs/r09_closure.rst` (the stages up
 to the first repair pass ran on commit `c17ba2a`, whose flow differs only in
 the repair stage). The runs table and the records in `runs/` give them.
+Run 11 rebuilt the block from an empty build folder on the flow scripts of
+commit `f0764be` (the base flow unchanged since run 9): its final database
+has run 9's SHA-256, and `make signoff-base` on it gave **SIGNOFF PASS**
+(`signoff` 1.6d: 29 passed; frozen, antenna, rebuilt, levels and faults not
+applicable) with the same figures (`runs/r11_eco.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -58,7 +63,8 @@ the repair stage). The runs table and the records in `runs/` give them.
 | Utilization, scan netlist | 46%, 3:2 | 46.0% at the floorplan, 48.3% routed; core 289.44 x 193.05 um | run 9, `make check-util` |
 | Cells, sign-off count (buffers and ties aside) | within 1.5 x 96,000 | 42,930 | run 9, signoff `size` |
 | Coverage, lines and branches | 90% | 99.8% and 99.7% | signoff `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff `mutants`, run 11 |
+| Mutants, ECO revision | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff run signoff/spiht_enc_eco.toml --only lock,design,bench,coverage,mutants`, commit `97429c1` |
 
 ### Open items
 
@@ -79,10 +85,20 @@ the repair stage). The runs table and the records in `runs/` give them.
   database and not repeated on run 9's, whose setup margin at SS is smaller.
 - One mutant survives: an open-position mask bit that `make check-mask`
   proves equivalent; sign-off's own prover gives up on it.
-- The ECO revision `spiht_enc_eco` is specified, modelled, patched at RTL
-  level and verified by the bench in both revisions, but its physical ECO
-  stage and sign-off configuration are not finished, and no hand-off view of
-  it exists.
+- The ECO revision `spiht_enc_eco` is specified, modelled and patched at RTL
+  level, and the bench runs all twelve base runs in it too (lock, design,
+  bench, coverage and mutants pass in its sign-off configuration). Its
+  physical stage has run once, on run 11's database: it routed the 322-cell
+  patch clean (582 nets) with setup at -119.1 ps and hold at -66.8 ps (FF),
+  and stopped in its first repair round (RSZ-0074). The order that caused it
+  is changed in commit `07beef1`, which has not run yet. So the ECO revision
+  has no routed database, no sign-off, no disturbance count and no hand-off
+  views, and release 1.0 is not made.
+- In the ECO revision, mutant 104 (`tree_sequencer.sv`, `return_valid`
+  stuck at 1) survives. It acts only while the sequencer is stopped inside a
+  segment, which the ECO revision never does because it has no buffer-full
+  stall; the base revision's `full` run catches it. This is reasoned, not
+  proven: no equivalence proof was run for it.
 
 ## Tools
 
@@ -102,7 +118,9 @@ This is what continuous integration runs (`.ci/run`). It runs:
 - the model tests and the check that the generated cases are current,
 - `signoff run signoff/spiht_enc.toml --only lock,design,bench,coverage,mutants`,
 - the checks that the bench's cases and port timing references are current,
-  and the bench in the ECO revision on the patched RTL (`make tb-eco`),
+  the bench in the ECO revision on the patched RTL (`make tb-eco`), and the
+  check that the ECO design description is generated from the current files
+  (`make check-eco-design`, with its self-test),
 - the packer trace comparison in both revisions, the latency check, the
   four-state reset check, the open-position mask proof and the packer
   assertions,

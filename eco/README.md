@@ -206,4 +206,9 @@ can be judged with, for example, `-D eco_odb=... -D base_odb=...`.
 
 ### Results
 
-The run records in `runs/` give the figures of each run of the stage.
+The run records in `runs/` give the figures of each run of the stage. The
+stage has run once on the signed-off base (run 11, `runs/r11_eco.rst`): the
+patch of 322 cells routed with no violation and timed at -119.1 ps of setup
+and -66.8 ps of hold (FF), and the stage stopped in its first repair round.
+No ECO database exists yet, so the disturbance count, `eco-final` and the
+ECO's sign-off are still to run.
