@@ -16,7 +16,10 @@ The small views are kept in ``handoff/spiht_enc/`` and
 ``build/handoff/`` and are rebuilt by the same target. Each revision's
 ``manifest.txt`` names the run and commit that the views came from and gives
 the SHA-256 of every view, the large ones included. Take the views of one
-manifest together.
+manifest together. The views of ``spiht_enc`` were written from run 11's
+database, which is byte-identical to run 9's, so the run 9 figures in these
+notes hold for them. ``make check-liberty`` on run 11's database passed
+again: every arc within 1 ps of the block's own timing at SS, TT and FF.
 
 ===============================  ==================================================
 View                             Use
