@@ -35,7 +35,10 @@ Run 11 rebuilt the block from an empty build folder on the flow scripts of
 commit `f0764be` (the base flow unchanged since run 9): its final database
 has run 9's SHA-256, and `make signoff-base` on it gave **SIGNOFF PASS**
 (`signoff` 1.6d: 29 passed; frozen, antenna, rebuilt, levels and faults not
-applicable) with the same figures (`runs/r11_eco.rst`).
+applicable) with the same figures (`runs/r11_eco.rst`). A `signoff run
+--release` on the same database had passed 26 checks, with `ir`, `goals`,
+`levels`, `faults` and `record` still running, when the session stopped, so
+it has no verdict.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
