@@ -11,11 +11,16 @@ ECO_PATCH     ?= $(ECO_WORK)/patch
 ECO_CELL_LIMIT ?= 400
 
 # Repair margins in ps, and rounds of repair on the routed patch
-# Both margins lie under the base's own worst slack, so that its paths are
-# left alone.
-ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 2
-ECO_REPAIR_ROUNDS ?= 2
+# Both margins lie under the base's own worst slack in the flow's timing
+# (setup +33.7 ps, hold +5.0 ps at FF, run 11), so that its paths are left
+# alone. The setup margin covers the difference between the flow's
+# extraction and sign-off's on the base's worst path (+33.7 against +5.4 ps,
+# run 11). A round follows while setup in the flow's timing is under the
+# margin less ECO_SETUP_SLACK_GAP, or hold or slew misses.
+ECO_SETUP_MARGIN ?= 30
+ECO_SETUP_SLACK_GAP ?= 10
+ECO_HOLD_MARGIN ?= 4
+ECO_REPAIR_ROUNDS ?= 3
 
 # Slew limit in ps that the patch's own cells are sized to, less SLEW_MARGIN:
 # the Liberty max_transition of every output pin of the cells in use
@@ -84,6 +89,7 @@ eco: eco-patch
 	  $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=8_eco FLOW_VARIANT=eco \
 	  ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH_TCL=$(ECO_PATCH)/patch.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
+	  ECO_SETUP_SLACK_GAP=$(ECO_SETUP_SLACK_GAP) \
 	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
 
 # Final database, GDS and timing of the eco variant

@@ -312,7 +312,7 @@ proc size_new_cells {names} {
 # Only new cells may change master, so the disturbance does not grow; no
 # buffer is added, removed or cloned. New flops may take a stronger scan
 # flop than the flow's lists allow elsewhere.
-proc size_new_cells_for_setup {names} {
+proc size_new_cells_for_setup {names {swap_pins 1}} {
   set block [ord::get_db_block]
   set new [dict create]
   foreach name $names {
@@ -328,8 +328,12 @@ proc size_new_cells_for_setup {names} {
   set flops [get_lib_cells */SDFHx*_ASAP7_75t_L]
   unset_dont_use $flops
   set before [sta::worst_slack_scene slow max]
+  set options {}
+  if {!$swap_pins} {
+    lappend options -skip_pin_swap
+  }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -verbose
+    -skip_buffer_removal -verbose {*}$options
   set_dont_use $flops
   foreach inst $held {
     $inst setDoNotTouch 0
@@ -356,24 +360,47 @@ proc load_for_repair {spef} {
 # repair_design, it left repair_design taking its parasitics from the
 # incremental global route, which holds no tree for the base's routed nets,
 # and repair_design stopped (RSZ-0074 on a net of 66 pins).
+#
+# Run 12's first stage stopped in its second round with RSZ-0074 in the setup
+# repair, on a patch net whose global route missed a pin that the sizing
+# before it had swapped in: the rebuffering builds its trees from the global
+# routes, which the incremental router updates only when it closes. Within a
+# round the pins are therefore never swapped, and the router is closed and
+# opened again after the slew and hold repairs, so that the nets their
+# buffers split have routes to every pin before the setup repair rebuffers.
+# With no incremental route open, the rebuffering crashed (a trial on the
+# base database, signal 11 in getPinGridPositions).
 proc repair_routed {spef} {
   load_for_repair $spef
   if {[size_new_cells $::patch_cells] > 0} {
     load_for_repair $spef
   }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  report_worst eco_repair_design
   unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-  size_new_cells_for_setup $::patch_cells
+  global_route -end_incremental
+  global_route -start_incremental
+  size_new_cells_for_setup $::patch_cells 0
   if {[sta::worst_slack_scene slow max] < $::env(ECO_SETUP_MARGIN) * 1e-12} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning \
+      -skip_pin_swap -verbose
   }
+  report_worst eco_repair_estimate
 }
 
-# Tell whether setup, hold or slew misses
+# Print the worst setup path with its slews and loads, to compare an
+# estimate with the extracted wires
+proc report_worst {tag} {
+  puts "ECO worst setup path, $tag:"
+  report_checks -path_delay max -digits 1 -fields {slew cap fanout} -format full_clock_expanded
+}
+
+# Tell whether setup misses the margin less the gap, or hold or slew misses
 proc missed {} {
-  return [expr {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene slow min] < 0
+  set setup_floor [expr {($::env(ECO_SETUP_MARGIN) - $::env(ECO_SETUP_SLACK_GAP)) * 1e-12}]
+  return [expr {[sta::worst_slack_scene slow max] < $setup_floor || [sta::worst_slack_scene slow min] < 0
                 || [sta::worst_slack_scene fast min] < 0 || [sta::max_slew_violation_count] > 0}]
 }
 
@@ -398,6 +425,8 @@ puts "ECO patch: $placed cells legalized after sizing"
 route_nets [changed_nets $base_pins $base_cells]
 load_extracted 8_eco_patch
 report_stage_timing eco_patch
+report_worst eco_patch
+write_db $::env(RESULTS_DIR)/8_eco_patch.odb
 
 # Repair on the extracted wires, route the repair and time it again
 # A second round takes whatever the first one's routes left.
@@ -413,6 +442,8 @@ while {[missed] && $round <= $::env(ECO_REPAIR_ROUNDS)} {
   set spef 8_eco_repair$round
   load_extracted $spef
   report_stage_timing eco_repair$round
+  report_worst eco_repair$round
+  write_db $::env(RESULTS_DIR)/8_eco_repair$round.odb
   incr round
 }
 report_checks -path_delay max -digits 1 -fields {fanout cap}
