@@ -5,6 +5,8 @@ SIGNOFF_OUT = build/signoff/full
 SIGNOFF_SUMMARY = build/signoff/full_summary.tsv
 FINAL_DB = build/flow/results/asap7/spiht_enc/repair2/6_final.odb
 CHECK = $(MAKE) --no-print-directory
+# More options for each signoff run, such as -j 8, --release or --record
+SIGNOFF_FLAGS ?=
 
 # Run and record one step
 # A failed step does not stop the ones after it, and the summary at the end fails the target.
@@ -28,7 +30,7 @@ signoff:
 signoff-base:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY)) && rm -f $(SIGNOFF_SUMMARY)
 	@$(call signoff_step,flow repair2-final,$(FLOW) repair2-final)
-	@$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT))
+	@$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT))
 	@$(call signoff_step,check-scan,$(CHECK) check-scan ODB=$(FINAL_DB))
 	@$(call signoff_step,check-mix,$(CHECK) check-mix ODB=$(FINAL_DB))
 	@$(signoff_spef) $(call signoff_step,check-clock,$(CHECK) check-clock ODB=$(FINAL_DB) $${spef:+SPEF=$$spef})
@@ -62,7 +64,7 @@ signoff-eco:
 	@mkdir -p $(dir $(ECO_SUMMARY)) && rm -f $(ECO_SUMMARY)
 	@$(call eco_step,eco-rtl,$(CHECK) eco-rtl)
 	@$(call eco_step,flow eco-final,test -f $(FINAL_DB) && $(FLOW) eco-final)
-	@$(call eco_step,signoff,signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT))
+	@$(call eco_step,signoff,signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT))
 	@$(call eco_step,check-eco-cells,$(FLOW) check-eco-cells)
 	@$(call eco_step,check-scan,$(CHECK) check-scan ODB=$(ECO_FINAL_DB))
 	@$(call eco_step,check-mix,$(CHECK) check-mix ODB=$(ECO_FINAL_DB))
