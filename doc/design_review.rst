@@ -73,10 +73,11 @@ S3     medium    ECO truncation: plane 10 loses a            a plane stops decod
                  keeps its refinement bit, which a decoder   never uses a coefficient or set cut above
                  misreads
 S4     medium    Extraction sees the reserved M7 tracks      no signal routes on M7, so no block wire    make check-m7 finds no signal or clock
-                 empty, while the top's buses switch there   runs beside a reserved track                wire, via or pin on M7 in run 7. With the
-                 beside every M7 signal                                                                  top's wires drawn on every reserved track,
-                                                                                                         setup at SS in func loses 3.9 ps (to -24.9
-                                                                                                         ps), hold changes by -2.0 to +3.3 ps, and
-                                                                                                         no endpoint newly fails (record
-                                                                                                         r08_m7_tracks.rst)
+                 empty, while the top's buses switch there   runs beside a reserved track                wire, via or pin on M7 in runs 7 and 9
+                 beside every M7 signal                                                                  (run 11's database). With the top's wires
+                                                                                                         drawn on every reserved track of it,
+                                                                                                         setup at SS in func loses 3.4 ps (+5.4 to
+                                                                                                         +2.0 ps), hold moves by +0.3 to +0.6 ps,
+                                                                                                         and no endpoint fails (record
+                                                                                                         r12_eco.rst; run 7's in r08_m7_tracks.rst)
 =====  ========  ==========================================  ==========================================  ==========================================

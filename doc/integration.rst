@@ -170,10 +170,10 @@ holds on the chip.
 
 The block's extraction, its SPEF files included, takes every reserved track as
 empty and nothing above M7. With the top's wires drawn on every reserved track
-of run 7's database, setup at SS in ``func`` lost 3.9 ps and hold moved by
--2.0 to +3.3 ps, because M7 crosses the M6 wires at right angles (runs record
-``r08_m7_tracks.rst``). Flat chip timing with the block's SPEF does not
-include this.
+of the signed-off base database, setup at SS in ``func`` lost 3.4 ps (+5.4 to
++2.0 ps) and hold moved by +0.3 to +0.6 ps, because M7 crosses the M6 wires at
+right angles; no endpoint fails with them (runs record ``r12_eco.rst``). Flat
+chip timing with the block's SPEF does not include this.
 
 Power
 =====
@@ -324,6 +324,9 @@ The timing differs too. The ECO ties off the buffer-full stall in the logic
 behind ``in_ready``, adds the live truncation plane, gates every lane's buffer
 writes and feeds the header field, and its repair adds and resizes cells.
 Use each revision's own Liberty, netlist and SPEF, and never mix the views of
-two manifests. The ECO revision has no routed database yet, so its views and
-figures are still to come. Write them with ``make handoff
-REVISION=spiht_enc_eco`` once it has one.
+two manifests. The ECO revision's views in ``handoff/spiht_enc_eco/`` come
+from run 12's ECO database, which is not signed off: it misses setup by
+15.8 ps at SS at 4 endpoints inside the lanes, and its GDS lacks 8 M2 wires
+of the database (runs record ``r12_eco.rst``). Its pin list equals the
+base's. Use its views for floorplanning and early timing only, until a signed-off
+ECO database replaces them.

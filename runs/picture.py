@@ -41,9 +41,27 @@ seen = set()
 half = int(1.0 / source.dbu)
 # The memories' LEFs carry no drawn outline, so their boxes come from their sizes (um)
 MEMORY_SIZE = {"fakeram_256x128": (16.72, 84.0), "fakeram_256x64": (16.72, 42.0)}
+
+# A routed DEF's cells can come in with no outline either; their boxes then
+# come from the SIZE of each MACRO in the LEFs
+macro_size = {}
+for lef in lef_files.split():
+    macro = None
+    with open(lef) as text:
+        for line in text:
+            fields = line.split()
+            if len(fields) >= 2 and fields[0] == "MACRO":
+                macro = fields[1]
+            elif macro and len(fields) >= 4 and fields[0] == "SIZE" and fields[2] == "BY":
+                macro_size[macro] = (float(fields[1]), float(fields[3].rstrip(";")))
 for instance in top.each_inst():
     box = instance.bbox()
     name = instance.cell.name
+    if box.empty() and name in macro_size and name not in MEMORY_SIZE:
+        width_um, height_um = macro_size[name]
+        box = pya.Box(0, 0, int(width_um / source.dbu), int(height_um / source.dbu)).transformed(instance.trans)
+    if box.empty() and name not in MEMORY_SIZE:
+        continue
     if name in MEMORY_SIZE:
         width_um, height_um = MEMORY_SIZE[name]
         outline = pya.Box(0, 0, int(width_um / source.dbu), int(height_um / source.dbu))

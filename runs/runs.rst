@@ -37,6 +37,9 @@ Run  Commit      Lanes  Stage         Cells   WNS (ps)  TNS      Hold (ps)  Over
 10   48b3e41     14     tree a2       \-      -2.3      -2.3     +20.6      \-        \-     \-
 11   f0764be     14     repair 2      42,930  +5.4      0        +11.7      0         0      \-
 11   3bf0f8e     14     ECO patch     \-      -119.1    -1069.9  -35.1      \-        0      \-
+12   07beef1     14     ECO round 1   \-      -83.8     -424.3   +8.3       \-        0      \-
+12   329fbbc     14     ECO patch     \-      -118.9    -856.9   -35.1      \-        0      \-
+12   329fbbc     14     ECO round 3   351     -15.8     -37.0    +12.7      \-        0      \-
 ===  ==========  =====  ============  ======  ========  =======  =========  ========  =====  ==========
 
 Cells are all cells of the synthesized netlist, SRAMs and clock gates
@@ -79,10 +82,17 @@ SHA-256, and its row is sign-off's, as run 9's last. Its ECO row is the ECO
 stage's ``eco_patch`` line on the routed, extracted patch; the stage stopped
 in its first repair round, so the row has no cell count.
 
+Run 12 ran the ECO stage twice on run 11's base database. The first attempt
+(commit 07beef1) stopped in its second repair round; its row is round 1.
+The second (commit 329fbbc) ran its three rounds to the end: its rows are
+the flow's ``eco_patch`` and ``eco_repair3`` lines, the last with the stage's
+disturbance count (cells added, removed, resized and moved) in the cells
+column. Sign-off read -15.8 ps on the ECO's final database as well.
+
 Records: ``r01_first_place.rst``, ``r02_sizing.rst``, ``r03_place.rst``,
 ``r04_cts_grt.rst``, ``r06_route.rst``, ``r07_signoff.rst``,
 ``r08_m7_tracks.rst``, ``r09_closure.rst``, ``r10_clock_tree.rst``,
-``r11_eco.rst``.
+``r11_eco.rst``, ``r12_eco.rst``.
 
 ``signoff.csv`` holds the main figures of run 9's whole sign-off run, written
 by ``signoff run signoff/spiht_enc.toml --record``; the sign-off check

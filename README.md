@@ -35,10 +35,17 @@ Run 11 rebuilt the block from an empty build folder on the flow scripts of
 commit `f0764be` (the base flow unchanged since run 9): its final database
 has run 9's SHA-256, and `make signoff-base` on it gave **SIGNOFF PASS**
 (`signoff` 1.6d: 29 passed; frozen, antenna, rebuilt, levels and faults not
-applicable) with the same figures (`runs/r11_eco.rst`). A `signoff run
---release` on the same database had passed 26 checks, with `ir`, `goals`,
-`levels`, `faults` and `record` still running, when the session stopped, so
-it has no verdict.
+applicable) with the same figures (`runs/r11_eco.rst`). Run 12 ran
+`signoff run signoff/spiht_enc.toml --release` on that database: **SIGNOFF
+PASS** (29 passed; the same checks not applicable), so the base revision has
+its release sign-off (`runs/r12_eco.rst`, flow scripts of commit `f0764be`,
+sign-off configuration of commit `329fbbc`).
+
+The ECO revision `spiht_enc_eco` is not signed off. Run 12's ECO stage
+(commit `329fbbc`) patched and routed run 11's database with a disturbance
+of 351 cells (limit 400), and its whole sign-off fails on setup (-15.8 ps at
+SS in `func`, 4 endpoints) and on `lvs` (8 M2 wires of the database missing
+from the GDS); the figures are in `runs/r12_eco.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -56,7 +63,8 @@ it has no verdict.
 | DRC, LVS, routing | clean | pass: 0 router violations, 0 opens or shorts, 0 deck violations (the deck ran on 120 of the die's 600 windows) | run 9, signoff `drc`, `lvs`, `routing` |
 | Gate-level bench, equivalence | pass | 24 of 24 runs, equal to synthesis | run 9, signoff `gatesim`, `equiv` |
 | Final netlist against RTL | equal | equal (6 of 6 items) | run 9, signoff `rtl` |
-| No block wire on M7 | none | none; reserved tracks empty | run 9, `make check-m7` |
+| No block wire on M7 | none | none; reserved tracks empty | run 9 and run 11's database, `make check-m7` |
+| Setup with the top's wires on every reserved M7 track | >= 0 | +2.0 ps at SS in `func` (-3.4 ps), hold +5.3 ps (FF); no endpoint newly fails | run 12 on run 11's database, `make m7-study` |
 | Throughput, sustained | 8.0 coefficients per cycle | 8.000 | bench `workload` (signoff `bench_coefficients_per_cycle`) |
 | Coefficient-to-packer latency | at most 8 cycles | 7 cycles, every lane and slot | `make check-latency` |
 | Restructured packer against the reference, port trace | cycle-exact | equal on `workload` and `full`, in both revisions | `make check-trace`, `make check-trace-eco` |
@@ -68,6 +76,10 @@ it has no verdict.
 | Coverage, lines and branches | 90% | 99.8% and 99.7% | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff `mutants`, run 11 |
 | Mutants, ECO revision | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff run signoff/spiht_enc_eco.toml --only lock,design,bench,coverage,mutants`, commit `97429c1` |
+| ECO disturbance | at most 400 cells | 351: 347 added, 3 resized, 1 moved | run 12, `8_eco_cells.txt`, `make -C flow check-eco-cells` |
+| ECO setup, SS, `func` | WNS >= 0 | -15.8 ps, 4 endpoints, -37.0 ps in all (fail) | run 12, `make signoff-eco`, signoff `slack` |
+| ECO hold | >= 0 | +12.7 ps SS, +4.9 ps FF (the stage's extracted figures) | run 12, `8_eco.log` |
+| ECO GDS against the database | every wire | 8 M2 wires missing (fail) | run 12, signoff `lvs` |
 
 ### Open items
 
@@ -84,19 +96,20 @@ it has no verdict.
 - The repair stage times the nets that it creates without parasitics, so a
   second pass was needed to close hold. Extracting the changed nets within the
   stage would make one pass enough.
-- The reserved-track study (`runs/r08_m7_tracks.rst`) was made on run 7's
-  database and not repeated on run 9's, whose setup margin at SS is smaller.
+- The reserved-track study on the signed-off database (run 12) grounds the
+  coupling capacitance, so crosstalk from the top's buses is not analysed.
 - One mutant survives: an open-position mask bit that `make check-mask`
   proves equivalent; sign-off's own prover gives up on it.
 - The ECO revision `spiht_enc_eco` is specified, modelled and patched at RTL
-  level, and the bench runs all twelve base runs in it too (lock, design,
-  bench, coverage and mutants pass in its sign-off configuration). Its
-  physical stage has run once, on run 11's database: it routed the 322-cell
-  patch clean (582 nets) with setup at -119.1 ps and hold at -66.8 ps (FF),
-  and stopped in its first repair round (RSZ-0074). The order that caused it
-  is changed in commit `07beef1`, which has not run yet. So the ECO revision
-  has no routed database, no sign-off, no disturbance count and no hand-off
-  views, and release 1.0 is not made.
+  level, and the bench runs all twelve base runs in it too. Its physical
+  stage ran to its end in run 12 (disturbance 351 cells) but misses setup by
+  15.8 ps at 4 endpoints: each repair round estimated its result 48 to 78 ps
+  better than the routed one, because a resized cell's long nets are then
+  estimated from placement, and the truncation plane's decoders drive wires
+  across the die. Its GDS also lacks 8 short M2 wires of the database, one at
+  each point where the DEF reader warned that it joined a path with short
+  end segments. So the ECO revision has no sign-off and release 1.0 of it is
+  not made; its hand-off views come from the unsigned database.
 - In the ECO revision, mutant 104 (`tree_sequencer.sv`, `return_valid`
   stuck at 1) survives. It acts only while the sequencer is stopped inside a
   segment, which the ECO revision never does because it has no buffer-full

@@ -206,9 +206,22 @@ can be judged with, for example, `-D eco_odb=... -D base_odb=...`.
 
 ### Results
 
-The run records in `runs/` give the figures of each run of the stage. The
-stage has run once on the signed-off base (run 11, `runs/r11_eco.rst`): the
-patch of 322 cells routed with no violation and timed at -119.1 ps of setup
-and -66.8 ps of hold (FF), and the stage stopped in its first repair round.
-No ECO database exists yet, so the disturbance count, `eco-final` and the
-ECO's sign-off are still to run.
+The run records in `runs/` give the figures of each run of the stage. On the
+signed-off base (run 11's database), run 11's stage stopped in its first
+repair round and run 12's first attempt in its second (both RSZ-0074). Run
+12's second attempt (commit `329fbbc`, `runs/r12_eco.rst`) ran to its end:
+
+| Step | Setup WNS (ps) | TNS (ps) | Hold SS / FF (ps) |
+|---|---|---|---|
+| routed patch | -118.9 | -856.9 | -35.1 / -66.7 |
+| round 1 | -43.4 | -63.3 | +12.6 / +5.1 |
+| round 2 | -25.1 | -80.1 | +12.7 / +4.9 |
+| round 3 | -15.8 | -37.0 | +12.7 / +4.9 |
+
+The disturbance is 351 cells (347 added, 3 resized, 1 moved; limit 400).
+`make signoff-eco` on the result fails `slack` (-15.8 ps at SS, 4
+endpoints, the same as the flow's figure) and `lvs` (8 short M2 wires of the
+database are missing from the GDS), so the ECO revision is not signed off.
+Each round's repair estimated its result 48 to 78 ps better than the routed
+one; the record gives the paths and the changes that the next attempt
+should make.
