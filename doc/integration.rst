@@ -326,7 +326,8 @@ writes and feeds the header field, and its repair adds and resizes cells.
 Use each revision's own Liberty, netlist and SPEF, and never mix the views of
 two manifests. The ECO revision's views in ``handoff/spiht_enc_eco/`` come
 from run 12's ECO database, which is not signed off: it misses setup by
-15.8 ps at SS at 4 endpoints inside the lanes, and its GDS lacks 8 M2 wires
-of the database (runs record ``r12_eco.rst``). Its pin list equals the
+15.8 ps at SS at 4 endpoints inside the lanes, its GDS lacks 8 M2 wires of
+the database, and its routing breaks router and deck rules (runs record
+``r12_eco.rst``). Its pin list equals the
 base's. Use its views for floorplanning and early timing only, until a signed-off
 ECO database replaces them.

@@ -197,14 +197,31 @@ The sign-off run
 ================
 
 ``make signoff-eco SIGNOFF_FLAGS='-j 10'`` (``signoff`` 1.6d) on the ECO's
-final database. Of the checks that had finished when this was written:
-lock, placement, size, structure, bench, design, parasitics, electrical,
-corners, grid, crossings, coverage, frozen (ports, pins, pin order, outline
-and clock tree kept, with the new flops excepted), equiv, macros,
-exceptions, clocks, sdc and constrained pass; slack and lvs fail as above;
-rebuilt and antenna are not applicable. rtl, power, gatesim, routing,
-mutants, drc, ir, goals, faults and record, and the project's own checks
-after the run, had not finished.
+final database. These checks pass: lock, placement, size, structure, bench,
+design, parasitics, electrical, corners, grid, crossings, coverage, frozen
+(ports, pins, pin order, outline and clock tree kept, with the new flops
+excepted), equiv, macros, exceptions, clocks, sdc, constrained, power,
+gatesim (24 of 24), rtl (6 of 6) and mutants. rebuilt and antenna are not
+applicable. Four fail:
+
+- ``slack`` and ``lvs``, as above;
+- ``routing``, 5 of 19 items: the router-rule check finds 32,810 markers on
+  21,172 nets, among them 22,794 ``Min_Area`` on M2, 2,046 on M3 and 4,024
+  ``Corner_Spacing`` on M3, spread over the whole die (x 0.1 to 291.5 um,
+  y 0.1 to 187.2 um), not only around the patch
+  (``build/signoff/eco/routing/violations.txt``);
+- ``drc``, 2 of 8 items: the 8 lost wires, and on the deck 25,240
+  ``V1.M2.EN.2`` (enclosure of V1 by M2), 2,291 ``M3.S.6``, 367 ``M2.S.6``,
+  31 ``V1.S.3`` and 3 ``M2.S.2``, which stock blocks do not break.
+
+The base's database passes both checks with the same ``signoff``, and every
+detailed route of the stage reported 0 violations, so the stage's routing
+changed wires all over the block in a way that the router's own check does
+not see. Which step did it was not found in this run: ``--only routing`` on
+the patch's and round 3's checkpoints was started at the end and had not
+finished. The checks ``ir``, ``goals``, ``faults`` and ``record`` and the
+project's own checks after the sign-off run had not finished either when this
+record was written.
 
 Not run
 =======

@@ -44,8 +44,10 @@ sign-off configuration of commit `329fbbc`).
 The ECO revision `spiht_enc_eco` is not signed off. Run 12's ECO stage
 (commit `329fbbc`) patched and routed run 11's database with a disturbance
 of 351 cells (limit 400), and its whole sign-off fails on setup (-15.8 ps at
-SS in `func`, 4 endpoints) and on `lvs` (8 M2 wires of the database missing
-from the GDS); the figures are in `runs/r12_eco.rst`.
+SS in `func`, 4 endpoints), on `lvs` (8 M2 wires of the database missing
+from the GDS), and on `routing` and `drc` (32,810 router-rule markers and
+about 28,000 deck violations spread over the whole die, where the base's
+database is clean); the figures are in `runs/r12_eco.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -80,6 +82,7 @@ from the GDS); the figures are in `runs/r12_eco.rst`.
 | ECO setup, SS, `func` | WNS >= 0 | -15.8 ps, 4 endpoints, -37.0 ps in all (fail) | run 12, `make signoff-eco`, signoff `slack` |
 | ECO hold | >= 0 | +12.7 ps SS, +4.9 ps FF (the stage's extracted figures) | run 12, `8_eco.log` |
 | ECO GDS against the database | every wire | 8 M2 wires missing (fail) | run 12, signoff `lvs` |
+| ECO routing rules and deck | clean | 32,810 router-rule markers (22,794 M2 min area), 25,240 V1 enclosure and 2,692 other deck violations (fail) | run 12, signoff `routing`, `drc` |
 
 ### Open items
 
@@ -108,7 +111,9 @@ from the GDS); the figures are in `runs/r12_eco.rst`.
   estimated from placement, and the truncation plane's decoders drive wires
   across the die. Its GDS also lacks 8 short M2 wires of the database, one at
   each point where the DEF reader warned that it joined a path with short
-  end segments. So the ECO revision has no sign-off and release 1.0 of it is
+  end segments, and its routing breaks router and deck rules all over the
+  die although each of the stage's detailed routes reported none; which
+  step causes that is not yet found. So the ECO revision has no sign-off and release 1.0 of it is
   not made; its hand-off views come from the unsigned database.
 - In the ECO revision, mutant 104 (`tree_sequencer.sv`, `return_valid`
   stuck at 1) survives. It acts only while the sequencer is stopped inside a

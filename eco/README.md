@@ -220,8 +220,10 @@ repair round and run 12's first attempt in its second (both RSZ-0074). Run
 
 The disturbance is 351 cells (347 added, 3 resized, 1 moved; limit 400).
 `make signoff-eco` on the result fails `slack` (-15.8 ps at SS, 4
-endpoints, the same as the flow's figure) and `lvs` (8 short M2 wires of the
-database are missing from the GDS), so the ECO revision is not signed off.
+endpoints, the same as the flow's figure), `lvs` (8 short M2 wires of the
+database are missing from the GDS), and `routing` and `drc` (rule
+violations all over the die, where the base is clean), so the ECO revision
+is not signed off.
 Each round's repair estimated its result 48 to 78 ps better than the routed
 one; the record gives the paths and the changes that the next attempt
 should make.
