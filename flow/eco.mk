@@ -22,6 +22,9 @@ ECO_SETUP_SLACK_GAP ?= 10
 ECO_HOLD_MARGIN ?= 4
 ECO_REPAIR_ROUNDS ?= 3
 
+# Setup repair passes within a round, each on the SPEF read again
+ECO_SETUP_PASSES ?= 6
+
 # Slew limit in ps that the patch's own cells are sized to, less SLEW_MARGIN:
 # the Liberty max_transition of every output pin of the cells in use
 ECO_SLEW_LIMIT ?= 320
@@ -84,12 +87,12 @@ ECO_RESULTS := $(WORK_HOME)/results/asap7/spiht_enc/eco
 
 eco: eco-patch
 	@$(STAGE) eco $(STAMPS)/eco $(ECO_RESULTS)/5_route.odb \
-	  $(ECO_PATCH)/stamp $(FLOW_DIR)/config.mk $(FLOW_DIR)/eco.mk $(SCRIPTS)/eco_stage.tcl \
+	  $(ECO_PATCH)/stamp $(FLOW_DIR)/config.mk $(FLOW_DIR)/eco.mk $(SCRIPTS)/eco_stage.tcl $(SCRIPTS)/eco_procs.tcl \
 	  $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/stage_timing.tcl $(SDC) -- \
 	  $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=8_eco FLOW_VARIANT=eco \
 	  ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH_TCL=$(ECO_PATCH)/patch.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
-	  ECO_SETUP_SLACK_GAP=$(ECO_SETUP_SLACK_GAP) \
+	  ECO_SETUP_SLACK_GAP=$(ECO_SETUP_SLACK_GAP) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) \
 	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
 
 # Final database, GDS and timing of the eco variant

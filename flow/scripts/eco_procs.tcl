@@ -1,0 +1,434 @@
+# Procedures of the truncation ECO stage (eco_stage.tcl)
+
+# Tell fillers, decaps and taps from logic
+proc is_filler {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match FILLER* $master] || [string match DECAP* $master]
+                || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}}]
+}
+
+# List a net's pins by cell and pin name
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Note every net's pins and every cell's place and master
+proc note_state {} {
+  set block [ord::get_db_block]
+  set pins [dict create]
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [net_pins $net]
+  }
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_filler $inst]} {
+      dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+  }
+  return [list $pins $cells]
+}
+
+# Legalize the new and resized cells, a site clear of their neighbours
+# Every other cell is locked, so nothing of the base moves. The padding keeps
+# the pins of the cells beside a new one reachable, which the router
+# otherwise loses (DRT-1231).
+proc place_changed {cells_before} {
+  set block [ord::get_db_block]
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[is_filler $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]
+        || [lindex [dict get $cells_before $name] 1] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 0 0
+  }
+  return [llength $changed]
+}
+
+# Destroy a signal net's wires
+proc strip_net {net} {
+  if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
+
+# List the nets whose pins changed or whose cells are new, resized or moved
+proc changed_nets {pins_before cells_before} {
+  set block [ord::get_db_block]
+  set moved [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_filler $inst]} {
+      continue
+    }
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name]
+        ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      dict set moved $name 1
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Route the changed nets
+# Their wires are stripped, and global route gives them new guides. The other
+# nets keep their wires and guides, and the router leaves a net that has its
+# wires alone unless it breaks a rule beside a new wire. Dropping the other
+# nets' guides does not serve: on a small trial the router then failed to
+# converge (99 violations at the 60th iteration, against 0 at the 4th with
+# every guide kept).
+proc route_nets {nets} {
+  set count 0
+  foreach net $nets {
+    strip_net $net
+    incr count
+  }
+  global_route -end_incremental
+  puts "ECO route: $count nets to route"
+  route_changed
+}
+
+# Reroute a net by reconnecting one of its pins
+proc touch_net {net} {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  return [strip_net $net]
+}
+
+# Route, and reroute the nets around any pin that the router cannot reach
+# The router names one pin without an access point and stops. The wires of
+# every cell within 2 um of it hold the tracks over the pin, so their nets
+# are routed again too.
+proc route_attempt {} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return ""
+  }
+  if {![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    error "detailed route failed: $message"
+  }
+  return $pin_name
+}
+
+proc route_changed {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set attempt 1
+  while {[set pin_name [route_attempt]] ne ""} {
+    if {$attempt >= $::env(REPAIR_ROUTE_ATTEMPTS)} {
+      error "detailed route found no access point on $pin_name after $attempt attempts"
+    }
+    incr attempt
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "detailed route named pin $pin_name, which the database does not hold"
+    }
+    set box [[$iterm getInst] getBBox]
+    set reach [expr {2 * $dbu}]
+    set stripped 0
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
+          || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
+        continue
+      }
+      foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] in {SIGNAL CLOCK}} {
+          incr stripped [touch_net [$pin getNet]]
+        }
+      }
+    }
+    global_route -end_incremental
+    puts "ECO: no access point on $pin_name, $stripped nets around it stripped, route attempt $attempt"
+  }
+}
+
+# Save the routed database, extract its wires in a process of its own and
+# read them at every corner
+# OpenRCX orders each net's wires before it extracts them, and writes the
+# ordered wires back without the router's patches: run 12's ECO database
+# had none of the base's 90,418 patch shapes, and sign-off found 22,794 M2
+# Min_Area markers and 25,240 V1.M2.EN.2 errors on it. The stage therefore
+# writes its database first and extracts from that file in a separate
+# process, so that the database it goes on with keeps the router's wires.
+proc load_extracted {name} {
+  set odb $::env(RESULTS_DIR)/$name.odb
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_db $odb
+  file delete -force $spef
+  set script $::env(RESULTS_DIR)/$name.extract.tcl
+  set file [open $script w]
+  puts $file "read_db $odb"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  close $file
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
+    >& $::env(LOG_DIR)/8_eco_$name.extract.log
+  if {![file exists $spef]} {
+    error "extraction of $odb wrote no $spef (see $::env(LOG_DIR)/8_eco_$name.extract.log)"
+  }
+  reload_spef $spef
+}
+
+# Read a SPEF at every corner
+proc reload_spef {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Stronger masters of a cell's family and threshold voltage, smallest first
+# The flow's dont-use patterns hold, so a flop or an excluded drive is never chosen.
+proc stronger_masters {master} {
+  if {![regexp {^(.*?)x(p?\d+(p\d+)?f?)_ASAP7_75t_(\w+)$} $master -> family - - vt]} {
+    return {}
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set found {}
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x(p?\\d+(p\\d+)?f?)_ASAP7_75t_${vt}\$" $name]} {
+      continue
+    }
+    set excluded 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    set cell_area [get_property $cell area]
+    if {!$excluded && $cell_area > $area && ![dict exists $found $name]} {
+      dict set found $name $cell_area
+    }
+  }
+  set order [lsort -real -stride 2 -index 1 [lsort -stride 2 -index 0 $found]]
+  return [dict keys $order]
+}
+
+# Worst slew on the nets that a cell drives
+proc driven_slew {name} {
+  set worst 0.0
+  set outputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"]
+  foreach net [get_nets -quiet -of_objects $outputs] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Drive the patch's nets with the patch's own cells
+# A new cell whose nets are slower than the Liberty limit less the slew
+# margin takes the next stronger master of its family, until its nets meet
+# that or no stronger master is left. A new cell counts as added whatever its
+# master, so this costs nothing against the disturbance limit, where a slew
+# buffer costs one cell.
+proc size_new_cells {names} {
+  set block [ord::get_db_block]
+  set limit [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+  set resized 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "patch cell $name is not in the database"
+    }
+    set before [[$inst getMaster] getName]
+    set slew [driven_slew $name]
+    foreach master [stronger_masters $before] {
+      if {$slew <= $limit} {
+        break
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      set slew [driven_slew $name]
+    }
+    set after [[$inst getMaster] getName]
+    if {$after ne $before} {
+      incr resized
+      puts "ECO sizing: $name $before -> $after, worst driven slew [format %.1f $slew] ps"
+    }
+  }
+  puts "ECO sizing: $resized new cells resized for slew"
+  return $resized
+}
+
+# Size the patch's own cells for setup, with every base cell kept as it is
+# Only new cells may change master, so the disturbance does not grow; no
+# buffer is added, removed or cloned. New flops may take a stronger scan
+# flop than the flow's lists allow elsewhere.
+proc size_new_cells_for_setup {names {swap_pins 1}} {
+  set block [ord::get_db_block]
+  set new [dict create]
+  foreach name $names {
+    dict set new $name 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  set flops [get_lib_cells */SDFHx*_ASAP7_75t_L]
+  unset_dont_use $flops
+  set before [sta::worst_slack_scene slow max]
+  set options {}
+  if {!$swap_pins} {
+    lappend options -skip_pin_swap
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose {*}$options
+  set_dont_use $flops
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  puts "ECO sizing: worst setup slack [format %.1f [expr {$before * 1e12}]] ps before sizing the new cells,\
+    [format %.1f [expr {[sta::worst_slack_scene slow max] * 1e12}]] ps after"
+}
+
+# Repair slew, hold and setup on the extracted wires
+# The estimate comes first, so that the resizer estimates the nets it
+# changes instead of falling back to wire load models. The delay cells are
+# freed for the hold repair only, as in the repair stage. The margins are
+# small, so that paths of the base are left alone.
+proc load_for_repair {spef} {
+  estimate_parasitics -placement
+  reload_spef $spef
+}
+
+# A cell replaced outside the resizer leaves the parasitics stale (EST-0104),
+# so they are loaded again after the slew sizing. The sizing for setup comes
+# after the hold repair, just before the setup repair: run ahead of
+# repair_design, it left repair_design taking its parasitics from the
+# incremental global route, which holds no tree for the base's routed nets,
+# and repair_design stopped (RSZ-0074 on a net of 66 pins).
+#
+# Run 12's first stage stopped in its second round with RSZ-0074 in the setup
+# repair, on a patch net whose global route missed a pin that the sizing
+# before it had swapped in: the rebuffering builds its trees from the global
+# routes, which the incremental router updates only when it closes. Within a
+# round the pins are therefore never swapped, and the router is closed and
+# opened again after the slew and hold repairs, so that the nets their
+# buffers split have routes to every pin before the setup repair rebuffers.
+# With no incremental route open, the rebuffering crashed (a trial on the
+# base database, signal 11 in getPinGridPositions).
+proc repair_routed {spef} {
+  load_for_repair $spef
+  if {[size_new_cells $::patch_cells] > 0} {
+    load_for_repair $spef
+  }
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  report_worst eco_repair_design
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+  global_route -end_incremental
+  global_route -start_incremental
+  size_new_cells_for_setup $::patch_cells 0
+  repair_setup_passes $spef
+}
+
+# Repair setup in passes, each on the extracted wires of the nets that the
+# last one left
+# The resizer estimates the nets of every cell that it resizes from
+# placement again, and drops their extracted wires. On the decoders' long
+# nets (17 to 25 fF extracted) that estimate is light: in run 12 each round
+# ended 48 to 78 ps better in its estimate than on its routed wires, and in
+# round 3 one threshold-voltage swap read as 57 ps. Each pass therefore
+# reads the SPEF again, which gives back the extracted wires of every net
+# that still has the same driver and loads, and repairs only while the
+# slack so read misses the margin. A net that a buffer split keeps its
+# whole extracted tree on the driver's side, which errs on the slow side.
+# The incremental route is closed and opened again between passes, as after
+# the hold repair, so that the rebuffering finds a route for every pin.
+proc repair_setup_passes {spef} {
+  set margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
+  for {set pass 1} {$pass <= $::env(ECO_SETUP_PASSES)} {incr pass} {
+    if {$pass > 1} {
+      # Routes for the nets that the last pass's buffers split (RSZ-0074)
+      global_route -end_incremental
+      global_route -start_incremental
+    }
+    reload_spef $spef
+    set slack [sta::worst_slack_scene slow max]
+    puts "ECO setup pass $pass: worst setup slack [format %.1f [expr {$slack * 1e12}]] ps with the SPEF read again"
+    if {$slack >= $margin} {
+      break
+    }
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning \
+      -skip_pin_swap -verbose
+    puts "ECO setup pass $pass: worst setup slack [format %.1f [expr {[sta::worst_slack_scene slow max] * 1e12}]] ps\
+      in the resizer's estimate"
+  }
+  reload_spef $spef
+  report_worst eco_repair_estimate
+}
+
+# Print the worst setup path at the slow corner with its slews and loads, to
+# compare an estimate with the extracted wires
+proc report_worst {tag} {
+  puts "ECO worst setup path, $tag:"
+  report_checks -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1 -sort_by_slack \
+    -digits 1 -fields {slew cap fanout} -format full_clock_expanded
+}
+
+# Tell whether setup misses the margin less the gap, or hold or slew misses
+proc missed {} {
+  set setup_floor [expr {($::env(ECO_SETUP_MARGIN) - $::env(ECO_SETUP_SLACK_GAP)) * 1e-12}]
+  return [expr {[sta::worst_slack_scene slow max] < $setup_floor || [sta::worst_slack_scene slow min] < 0
+                || [sta::worst_slack_scene fast min] < 0 || [sta::max_slew_violation_count] > 0}]
+}
