@@ -3,7 +3,7 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 .PHONY: check-trace check-latency check-xprop check-scan check-mix check-clock check-util \
-  check-mask check-packer
+  check-mask check-return-valid check-packer
 
 check-trace:
 	cd $(CHECKS_ROOT) && python3 checks/trace_compare.py
@@ -34,6 +34,11 @@ check-util:
 check-mask:
 	cd $(CHECKS_ROOT) && sby -f --sequential --prefix build/formal/lane_packer_mask \
 	  tb/formal/lane_packer_mask.sby
+
+# Read-return flag equivalence, on the ECO sequencer
+check-return-valid: eco-rtl
+	cd $(CHECKS_ROOT) && sby -f --sequential --prefix build/formal/tree_sequencer_return \
+	  tb/formal/tree_sequencer_return.sby
 
 check-packer:
 	cd $(CHECKS_ROOT) && bash checks/packer_checks.sh
