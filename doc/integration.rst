@@ -128,7 +128,14 @@ Run  Corner  Clock     Earliest (ps)  Mean (ps)  Latest (ps)
 9    TT      ``aclk``  287.6          294.6      300.4
 9    FF      ``clk``   205.8          247.4      335.6
 9    FF      ``aclk``  236.5          242.3      247.4
+13   SS      ``clk``   323.4          388.4      583.2
+13   TT      ``clk``   248.9          298.8      431.0
+13   FF      ``clk``   205.8          247.9      344.7
 ===  ======  ========  =============  =========  =============
+
+Run 13's rows are the ECO revision's, whose ``aclk`` figures equal run 9's.
+Its four new flops join the base's leaves, and its 11,229 flip-flops on
+``clk`` include them.
 
 Resets
 ======
@@ -325,9 +332,8 @@ behind ``in_ready``, adds the live truncation plane, gates every lane's buffer
 writes and feeds the header field, and its repair adds and resizes cells.
 Use each revision's own Liberty, netlist and SPEF, and never mix the views of
 two manifests. The ECO revision's views in ``handoff/spiht_enc_eco/`` come
-from run 12's ECO database, which is not signed off: it misses setup by
-15.8 ps at SS at 4 endpoints inside the lanes, its GDS lacks 8 M2 wires of
-the database, and its routing breaks router and deck rules (runs record
-``r12_eco.rst``). Its pin list equals the
-base's. Use its views for floorplanning and early timing only, until a signed-off
-ECO database replaces them.
+from run 13's ECO database, which is signed off (runs record
+``r13_eco.rst``). Its worst setup slack is +1.9 ps at SS in ``func``, on the
+same ``out_ready`` path as the base's +5.4 ps, and its worst hold slack
++5.1 ps at FF. Its pin list equals the base's, and ``make check-liberty``
+passed on its views.

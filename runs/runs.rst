@@ -40,6 +40,8 @@ Run  Commit      Lanes  Stage         Cells   WNS (ps)  TNS      Hold (ps)  Over
 12   07beef1     14     ECO round 1   \-      -83.8     -424.3   +8.3       \-        0      \-
 12   329fbbc     14     ECO patch     \-      -118.9    -856.9   -35.1      \-        0      \-
 12   329fbbc     14     ECO round 3   351     -15.8     -37.0    +12.7      \-        0      \-
+13   168a4f4     14     ECO patch     \-      -118.9    -856.9   -35.1      \-        0      \-
+13   168a4f4     14     ECO round 1   393     +1.9      0        +12.5      \-        0      \-
 ===  ==========  =====  ============  ======  ========  =======  =========  ========  =====  ==========
 
 Cells are all cells of the synthesized netlist, SRAMs and clock gates
@@ -89,10 +91,16 @@ the flow's ``eco_patch`` and ``eco_repair3`` lines, the last with the stage's
 disturbance count (cells added, removed, resized and moved) in the cells
 column. Sign-off read -15.8 ps on the ECO's final database as well.
 
+Run 13 ran the ECO stage of commit 168a4f4, which keeps the router's patch
+shapes and repairs setup in passes on the SPEF read again, on run 11's base
+database. Its first round met the margin (+32.0 ps in the flow's timing), so
+no second round ran. The round-1 row's WNS and hold are sign-off's at SS on
+the final database, and its cells are the disturbance count.
+
 Records: ``r01_first_place.rst``, ``r02_sizing.rst``, ``r03_place.rst``,
 ``r04_cts_grt.rst``, ``r06_route.rst``, ``r07_signoff.rst``,
 ``r08_m7_tracks.rst``, ``r09_closure.rst``, ``r10_clock_tree.rst``,
-``r11_eco.rst``, ``r12_eco.rst``.
+``r11_eco.rst``, ``r12_eco.rst``, ``r13_eco.rst``.
 
 ``signoff.csv`` holds the main figures of run 9's whole sign-off run, written
 by ``signoff run signoff/spiht_enc.toml --record``; the sign-off check

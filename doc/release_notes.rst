@@ -1,0 +1,70 @@
+==========================
+spiht_enc release notes
+==========================
+
+Release 1.0
+===========
+
+Release 1.0 holds two revisions of the block, both signed off by ``signoff``
+1.6d at 1.0 GHz at SS (0.63 V, 100 C), in the functional and the scan shift
+mode:
+
+=================  =========================================  =====================  ==============================
+Revision           Database                                   Flow and stage         Release sign-off
+=================  =========================================  =====================  ==============================
+``spiht_enc``      run 11, ``repair2/6_final.odb``            commit ``f0764be``     run 12: SIGNOFF PASS, 29 passed
+``spiht_enc_eco``  run 13, ``eco/6_final.odb``                commit ``168a4f4``     run 13: SIGNOFF PASS, 30 passed
+=================  =========================================  =====================  ==============================
+
+The base database of run 11 has the SHA-256 of run 9's, so run 9's figures
+hold for it. The ECO revision is the truncation change of the specification
+(ECO revision), made on that routed base database with 393 cells added,
+resized or moved against a limit of 400. The runs records ``r12_eco.rst``
+and ``r13_eco.rst`` give the sign-off runs.
+
+Targets
+=======
+
+=====================================  ======================  ============================  ==============================
+Target                                 Limit                   ``spiht_enc`` (run 9/11)      ``spiht_enc_eco`` (run 13)
+=====================================  ======================  ============================  ==============================
+Setup, worst, both modes and corners   >= 0                    +5.4 ps, SS ``func``          +1.9 ps, SS ``func``
+Hold, worst                            >= 0                    +5.0 ps, FF                   +5.1 ps, FF
+Static IR drop, VDD and VSS            at most 3%              0.95% and 1.01%               0.95% and 1.01%
+Routing, DRC, LVS                      clean                   pass                          pass
+Gate-level bench, equivalence, RTL     pass                    pass                          pass
+Throughput                             8.0 coef. per cycle     8.000                         8.000
+Latency, coefficient to packer         at most 8 cycles        7                             not run in this revision
+Mutants (all, control)                 26 of 30, 14 of 20      29 of 30, 20 of 20            29 of 30, 19 of 20
+ECO disturbance                        at most 400 cells       \-                            393
+SLVT share                             at most 32%             6.6%                          6.7%
+=====================================  ======================  ============================  ==============================
+
+Open items
+==========
+
+These rows stand in ``signoff/pending``. None of them is a sign-off check.
+
+- ``clock_balance``: the mean clock arrival at the ``clk`` port registers
+  is 22.1 ps earlier than at the ``aclk`` ones at SS (22.0 ps in the ECO
+  revision), against 20 ps in the integration notes.
+- ``clock_tree_budget``: ``clk`` register skew is 230.0 ps at SS and 141.6 ps
+  at FF (246.5 and 141.6 ps in the ECO revision) against budgets of 120 and
+  90 ps, and the SRAM clock pins lie up to 90.4 ps from the register mean
+  against 75 ps.
+- ``eco_mutant_return_valid``: in the ECO revision one control mutant
+  survives. ``make check-return-valid`` proves that it changes no output of
+  the sequencer while the stall is held low, from registers at 0, with the
+  coefficient output compared while it is valid. A start from any state and
+  the scan-enable case are not proven.
+
+Three attempts on each clock row are recorded in ``r10_clock_tree.rst``.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of each revision (``handoff/README.md``),
+and ``handoff/spiht_enc/manifest.txt`` and
+``handoff/spiht_enc_eco/manifest.txt`` give the run, commit and SHA-256 of
+each. ``make check-liberty`` passed on both. The integration notes tell you
+how to place and time the block.

@@ -41,13 +41,16 @@ PASS** (29 passed; the same checks not applicable), so the base revision has
 its release sign-off (`runs/r12_eco.rst`, flow scripts of commit `f0764be`,
 sign-off configuration of commit `329fbbc`).
 
-The ECO revision `spiht_enc_eco` is not signed off. Run 12's ECO stage
-(commit `329fbbc`) patched and routed run 11's database with a disturbance
-of 351 cells (limit 400), and its whole sign-off fails on setup (-15.8 ps at
-SS in `func`, 4 endpoints), on `lvs` (8 M2 wires of the database missing
-from the GDS), and on `routing` and `drc` (32,810 router-rule markers and
-about 28,000 deck violations spread over the whole die, where the base's
-database is clean); the figures are in `runs/r12_eco.rst`.
+The ECO revision `spiht_enc_eco` is signed off. Run 13's ECO stage (commit
+`168a4f4`) patched and routed run 11's database with a disturbance of 393
+cells (limit 400), and `signoff run signoff/spiht_enc_eco.toml --record` on
+its final database gave **SIGNOFF PASS** (29 passed; antenna, rebuilt,
+levels, faults and record not applicable), and `signoff run
+signoff/spiht_enc_eco.toml --release` after it gave **SIGNOFF PASS** (30
+passed), so the ECO revision has its release sign-off (`runs/r13_eco.rst`,
+sign-off configuration of commit `97429c1`). The ECO rows of the table below
+come from those runs. Release 1.0 holds both
+revisions (`doc/release_notes.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -78,11 +81,11 @@ database is clean); the figures are in `runs/r12_eco.rst`.
 | Coverage, lines and branches | 90% | 99.8% and 99.7% | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff `mutants`, run 11 |
 | Mutants, ECO revision | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff run signoff/spiht_enc_eco.toml --only lock,design,bench,coverage,mutants`, commit `97429c1` |
-| ECO disturbance | at most 400 cells | 351: 347 added, 3 resized, 1 moved | run 12, `8_eco_cells.txt`, `make -C flow check-eco-cells` |
-| ECO setup, SS, `func` | WNS >= 0 | -15.8 ps, 4 endpoints, -37.0 ps in all (fail) | run 12, `make signoff-eco`, signoff `slack` |
-| ECO hold | >= 0 | +12.7 ps SS, +4.9 ps FF (the stage's extracted figures) | run 12, `8_eco.log` |
-| ECO GDS against the database | every wire | 8 M2 wires missing (fail) | run 12, signoff `lvs` |
-| ECO routing rules and deck | clean | 32,810 router-rule markers (22,794 M2 min area), 25,240 V1 enclosure and 2,692 other deck violations (fail) | run 12, signoff `routing`, `drc` |
+| ECO disturbance | at most 400 cells | 393: 364 added, 17 resized, 12 moved | run 13, `8_eco_cells.txt`, `make -C flow check-eco-cells` |
+| ECO setup, both modes, every corner | WNS >= 0 | worst +1.9 ps at SS in `func` (the base's `out_ready` path); +134.8 ps TT, +198.6 ps FF | run 13, signoff `slack` |
+| ECO hold | >= 0 | +5.1 ps FF, +12.5 ps SS, +9.9 ps TT | run 13, signoff `slack` |
+| ECO routing, DRC, LVS, IR drop | clean, 3% | pass; VDD 0.95%, VSS 1.01% | run 13, signoff `routing`, `drc`, `lvs`, `ir` |
+| ECO clock tree against the budgets | as the base | register skew 246.5 ps SS, 141.6 ps FF; clk and aclk -22.0 ps at SS (fail, as the base) | run 13, `make check-clock` |
 
 ### Open items
 
@@ -103,23 +106,16 @@ database is clean); the figures are in `runs/r12_eco.rst`.
   coupling capacitance, so crosstalk from the top's buses is not analysed.
 - One mutant survives: an open-position mask bit that `make check-mask`
   proves equivalent; sign-off's own prover gives up on it.
-- The ECO revision `spiht_enc_eco` is specified, modelled and patched at RTL
-  level, and the bench runs all twelve base runs in it too. Its physical
-  stage ran to its end in run 12 (disturbance 351 cells) but misses setup by
-  15.8 ps at 4 endpoints: each repair round estimated its result 48 to 78 ps
-  better than the routed one, because a resized cell's long nets are then
-  estimated from placement, and the truncation plane's decoders drive wires
-  across the die. Its GDS also lacks 8 short M2 wires of the database, one at
-  each point where the DEF reader warned that it joined a path with short
-  end segments, and its routing breaks router and deck rules all over the
-  die although each of the stage's detailed routes reported none; which
-  step causes that is not yet found. So the ECO revision has no sign-off and release 1.0 of it is
-  not made; its hand-off views come from the unsigned database.
+- The ECO revision's clock tree is the base's with the new flops joined to
+  its leaves, so it misses the same budgets (`make check-clock` on run 13's
+  database: register skew 246.5 ps at SS, clk and aclk -22.0 ps at SS).
 - In the ECO revision, mutant 104 (`tree_sequencer.sv`, `return_valid`
-  stuck at 1) survives. It acts only while the sequencer is stopped inside a
-  segment, which the ECO revision never does because it has no buffer-full
-  stall; the base revision's `full` run catches it. This is reasoned, not
-  proven: no equivalence proof was run for it.
+  stuck at 1) survives. `make check-return-valid` proves that the
+  sequencer's outputs do not change with it while the stall is held low, as
+  the ECO top holds it, starting from registers at 0 and comparing the
+  coefficient output only while `issue_valid` is high. A start from any
+  state and the case with `scan_en` high are not proven, and the proof takes
+  about 4 minutes, so it is not part of `make test`.
 
 ## Tools
 
@@ -127,6 +123,12 @@ The project needs the installed `signoff` command (1.6d), which is its
 sign-off, and OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD,
 Verilator, Icarus Verilog, SymbiYosys, KLayout and Python 3.11 with NumPy and
 pytest.
+
+## Release
+
+Release 1.0 holds both revisions, each with its release sign-off, and their
+hand-off views in `handoff/`. `doc/release_notes.rst` gives the databases,
+commits and figures of each, and the open rows of `signoff/pending`.
 
 ## Test
 
@@ -176,6 +178,13 @@ changed, and retries the detailed route after stripping the nets around any
 pin that the router cannot reach, then the whole block. `make repair-final`
 writes its GDS and reports. `make repair2` and `make repair2-final` run the
 same stage again on that result, with the first pass's new nets extracted.
+
+`make signoff` then runs `make signoff-eco`: the ECO stage on the repaired
+database (`make -C flow eco eco-final`, see `eco/README.md`), `signoff run
+signoff/spiht_enc_eco.toml --out build/signoff/eco`, and `check-eco-cells`,
+`check-scan`, `check-mix`, `check-clock`, `check-util` and
+`check-trace-eco` on the ECO's final database. `make check-return-valid`
+runs the ECO sequencer's proof on its own.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make report`,
 `make check`, `make image`, `make congestion-image`, `make image-final`,

@@ -171,23 +171,32 @@ changed or whose cells moved, gives them new guides by incremental global
 route, and runs the detailed router, which keeps the wires of the other nets
 unless one breaks a rule beside a new wire. On DRT-1231 it strips the nets
 around the named pin and routes again, as the repair stage does. It then
-extracts the routed wires and times the patch. Before the patch is routed
-(on placement estimates) and at the start of each repair round (on the
-extracted wires), every new cell whose nets are slower than 320 ps less the
-slew margin (`ECO_SLEW_LIMIT`, `SLEW_MARGIN`) takes the next stronger master
-of its family until they are not, since a new cell counts once whatever its
-size and a slew buffer counts as another cell. A repair round runs while
-setup, hold or slew misses, and repairs slew, hold (margin
-`ECO_HOLD_MARGIN`, 2 ps) and setup (margin `ECO_SETUP_MARGIN`, 10 ps) on the
-extracted parasitics, in up to `ECO_REPAIR_ROUNDS` rounds (2), each placed,
-routed and extracted like the patch. The setup repair neither removes base
-buffers nor clones gates, since each removed or added cell counts. The margins lie below the base's own
-worst slack, so that the base's paths are left alone. The stage counts the
-cells added, removed, resized and moved since the base in `8_eco_cells.txt`
-(a cell that is both resized and moved counts twice), fills the rows and
-writes the eco variant's routed database. `make -C flow check-eco-cells`
-holds the count to `ECO_CELL_LIMIT`, and `check-eco-cells-selftest` shows it
-failing on `tests/cases/eco_cells_over.txt` (409 cells).
+writes the database and extracts it in a separate OpenROAD process, because
+OpenRCX orders each net's wires and drops the router's patch shapes from
+the database that it extracts. Before the patch is routed (on placement
+estimates) and at the start of each repair round (on the extracted wires),
+every new cell whose nets are slower than 320 ps less the slew margin
+(`ECO_SLEW_LIMIT`, `SLEW_MARGIN`) takes the next stronger master of its
+family until they are not, since a new cell counts once whatever its size
+and a slew buffer counts as another cell.
+
+A repair round runs while setup is under `ECO_SETUP_MARGIN` less
+`ECO_SETUP_SLACK_GAP` (30 less 10 ps), or hold or slew misses, in up to
+`ECO_REPAIR_ROUNDS` rounds (3). It repairs slew, hold (margin
+`ECO_HOLD_MARGIN`, 4 ps) and setup (margin 30 ps) on the extracted
+parasitics, and each round is placed, routed and extracted like the patch.
+The setup repair runs in up to `ECO_SETUP_PASSES` passes (6). Each pass reads
+the SPEF again, since the resizer estimates the nets of a resized cell from
+placement, which put the decoders' long nets at a fraction of their load.
+It neither removes base buffers nor clones gates, since each removed or
+added cell counts. The setup margin lies below the base's own worst slack in
+the flow's timing (+33.7 ps), so that the base's paths are left alone. The
+stage counts the cells added, removed, resized and moved since the base in
+`8_eco_cells.txt` (a cell that is both resized and moved counts twice),
+fills the rows and writes the eco variant's routed database. `make -C flow
+check-eco-cells` holds the count to `ECO_CELL_LIMIT`, and
+`check-eco-cells-selftest` shows it failing on
+`tests/cases/eco_cells_over.txt` (409 cells).
 
 ### Sign-off
 
@@ -209,21 +218,16 @@ can be judged with, for example, `-D eco_odb=... -D base_odb=...`.
 The run records in `runs/` give the figures of each run of the stage. On the
 signed-off base (run 11's database), run 11's stage stopped in its first
 repair round and run 12's first attempt in its second (both RSZ-0074). Run
-12's second attempt (commit `329fbbc`, `runs/r12_eco.rst`) ran to its end:
+12's second attempt ran three rounds and missed setup by 15.8 ps, and its
+database had lost the router's patch shapes. Run 13 (commit `168a4f4`,
+`runs/r13_eco.rst`) met the margin in one round:
 
 | Step | Setup WNS (ps) | TNS (ps) | Hold SS / FF (ps) |
 |---|---|---|---|
 | routed patch | -118.9 | -856.9 | -35.1 / -66.7 |
-| round 1 | -43.4 | -63.3 | +12.6 / +5.1 |
-| round 2 | -25.1 | -80.1 | +12.7 / +4.9 |
-| round 3 | -15.8 | -37.0 | +12.7 / +4.9 |
+| round 1 | +32.0 | 0 | +12.5 / +5.1 |
 
-The disturbance is 351 cells (347 added, 3 resized, 1 moved; limit 400).
-`make signoff-eco` on the result fails `slack` (-15.8 ps at SS, 4
-endpoints, the same as the flow's figure), `lvs` (8 short M2 wires of the
-database are missing from the GDS), and `routing` and `drc` (rule
-violations all over the die, where the base is clean), so the ECO revision
-is not signed off.
-Each round's repair estimated its result 48 to 78 ps better than the routed
-one; the record gives the paths and the changes that the next attempt
-should make.
+The disturbance is 393 cells (364 added, 17 resized, 12 moved; limit 400).
+`signoff run signoff/spiht_enc_eco.toml --record` on the result gives
+SIGNOFF PASS, with setup +1.9 ps at SS on the base's `out_ready` path and
+hold +5.1 ps at FF.
