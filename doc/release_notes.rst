@@ -34,11 +34,17 @@ Static IR drop, VDD and VSS            at most 3%              0.95% and 1.01%  
 Routing, DRC, LVS                      clean                   pass                          pass
 Gate-level bench, equivalence, RTL     pass                    pass                          pass
 Throughput                             8.0 coef. per cycle     8.000                         8.000
-Latency, coefficient to packer         at most 8 cycles        7                             not run in this revision
+Latency, coefficient to packer         at most 8 cycles        7                             7, see below
 Mutants (all, control)                 26 of 30, 14 of 20      29 of 30, 20 of 20            29 of 30, 19 of 20
 ECO disturbance                        at most 400 cells       \-                            393
 SLVT share                             at most 32%             6.6%                          6.7%
 =====================================  ======================  ============================  ==============================
+
+The ECO revision's latency comes from ``python3 checks/latency.py`` with every
+RTL file replaced by its patched copy in ``build/eco/rtl`` (7 cycles at every
+slot on ``workload`` and ``full``). The script then fails, because it
+requires its ``full`` case to hold an issue on the buffer-full stall, which
+the ECO revision no longer has.
 
 Open items
 ==========

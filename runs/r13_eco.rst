@@ -171,7 +171,13 @@ the hand-off views written from this database, and the pin list is unchanged.
 Not run
 =======
 
-``make check-latency`` in the ECO revision, and ``make signoff`` of both
+``make check-latency`` in the ECO revision. ``python3 checks/latency.py``
+with every RTL file replaced by its copy in ``build/eco/rtl`` measured 7
+cycles at every slot on ``workload`` and ``full``, and then failed::
+
+    FAIL: full: no issue was held by a stall, so the case did not exercise one
+
+since the ECO revision has no buffer-full stall. Also not run: ``make signoff`` of both
 revisions from a clean clone (the base's rebuild alone takes about four
 hours; run 11 rebuilt it from an empty build folder to the same SHA-256).
 The stage ran once at 8 threads, so its repeatability was not shown again

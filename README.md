@@ -85,6 +85,7 @@ revisions (`doc/release_notes.rst`).
 | ECO setup, both modes, every corner | WNS >= 0 | worst +1.9 ps at SS in `func` (the base's `out_ready` path); +134.8 ps TT, +198.6 ps FF | run 13, signoff `slack` |
 | ECO hold | >= 0 | +5.1 ps FF, +12.5 ps SS, +9.9 ps TT | run 13, signoff `slack` |
 | ECO routing, DRC, LVS, IR drop | clean, 3% | pass; VDD 0.95%, VSS 1.01% | run 13, signoff `routing`, `drc`, `lvs`, `ir` |
+| ECO coefficient-to-packer latency | at most 8 cycles | 7 cycles at every slot on `workload` and `full`; the script then fails, since its `full` case must hold an issue on the buffer-full stall, which the ECO has none of | `python3 checks/latency.py` with every file replaced from `build/eco/rtl`, commit `7637550` |
 | ECO clock tree against the budgets | as the base | register skew 246.5 ps SS, 141.6 ps FF; clk and aclk -22.0 ps at SS (fail, as the base) | run 13, `make check-clock` |
 
 ### Open items
