@@ -9,7 +9,7 @@ PLACED_DB = build/flow/results/asap7/spiht_enc/base/3_place.odb
 # Everything that continuous integration runs
 test: test-model test-function tb-cases-check tb-timing-check tb-eco tb-eco-timing-check \
   check-eco-design check-eco-design-selftest \
-  check-trace check-trace-eco check-latency check-xprop check-mask check-packer test-early check-mix \
+  check-trace check-trace-eco check-latency check-latency-eco check-latency-selftest check-xprop check-mask check-packer test-early check-mix \
   check-sources check-scan check-placed check-stacks-selftest check-eco-cells-selftest
 
 # Reference model and the generated bench cases

@@ -71,6 +71,7 @@ signoff-eco:
 	@$(eco_spef) $(call eco_step,check-clock,$(CHECK) check-clock ODB=$(ECO_FINAL_DB) $${spef:+SPEF=$$spef})
 	@$(call eco_step,check-util,$(CHECK) check-util ODB=$(ECO_FINAL_DB))
 	@$(call eco_step,check-trace-eco,$(CHECK) check-trace-eco)
+	@$(call eco_step,check-latency-eco,$(CHECK) check-latency-eco)
 	@echo; echo "ECO sign-off summary ($(ECO_SUMMARY))"; \
 	  awk -F '\t' '{ printf "  %-16s %s\n", $$1, $$2 }' $(ECO_SUMMARY); \
 	  if grep -q '^flow eco-final.FAIL' $(ECO_SUMMARY); then \

@@ -2,7 +2,7 @@
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
-.PHONY: check-trace check-latency check-xprop check-scan check-mix check-clock check-util \
+.PHONY: check-trace check-latency check-latency-eco check-latency-selftest check-xprop check-scan check-mix check-clock check-util \
   check-mask check-return-valid check-packer
 
 check-trace:
@@ -10,6 +10,14 @@ check-trace:
 
 check-latency:
 	cd $(CHECKS_ROOT) && python3 checks/latency.py
+
+# The same on the ECO RTL, which must never raise the stall
+check-latency-eco: eco-rtl
+	cd $(CHECKS_ROOT) && python3 checks/latency.py --revision eco $(addprefix --replace ,$(wildcard $(CHECKS_ROOT)/build/eco/rtl/*.sv))
+
+# The check must fail on a late lane input and on either revision judged as the other
+check-latency-selftest: eco-rtl
+	cd $(CHECKS_ROOT) && python3 checks/latency.py --selftest
 
 check-xprop:
 	cd $(CHECKS_ROOT) && bash checks/xprop.sh

@@ -329,6 +329,7 @@ module stream_harness #(
     int          segment = -1;
     int          stall_cycles = 0;
     int          held_cycles = 0;
+    int          full_cycles = 0;
     int          taken [LANES];
     int          shortest [LANES];
     int          longest [LANES];
@@ -354,6 +355,9 @@ module stream_harness #(
       edge_count++;
       if (dut.stall) begin
         stall_cycles++;
+      end
+      if (|dut.lane_full && !dut.core_reset) begin
+        full_cycles++;
       end
       if (dut.stall && !dut.core_reset && (!dut.u_tree_sequencer.at_start || dut.u_tree_sequencer.start_ok)) begin
         held_cycles++;
@@ -402,7 +406,8 @@ module stream_harness #(
 
     // Report at the end of the run
     final begin
-      $display("LATENCY slots %0d stall_cycles %0d held_cycles %0d", issue_cycle.size(), stall_cycles, held_cycles);
+      $display("LATENCY slots %0d stall_cycles %0d held_cycles %0d full_cycles %0d", issue_cycle.size(), stall_cycles,
+               held_cycles, full_cycles);
       for (int lane = 0; lane < LANES; lane++) begin
         int index;
 
