@@ -40,11 +40,11 @@ ECO disturbance                        at most 400 cells       \-               
 SLVT share                             at most 32%             6.6%                          6.7%
 =====================================  ======================  ============================  ==============================
 
-The ECO revision's latency comes from ``python3 checks/latency.py`` with every
-RTL file replaced by its patched copy in ``build/eco/rtl`` (7 cycles at every
-slot on ``workload`` and ``full``). The script then fails, because it
-requires its ``full`` case to hold an issue on the buffer-full stall, which
-the ECO revision no longer has.
+The ECO revision's latency comes from ``make check-latency-eco`` (commit
+``7b51559``): ``checks/latency.py --revision eco`` on the patched RTL in
+``build/eco/rtl`` measures 7 cycles at every lane and slot on ``workload``
+and ``full``, and requires that the stall never rises and that the ``full``
+case fills a lane buffer (5,875 cycles), so that truncation is exercised.
 
 Open items
 ==========

@@ -85,7 +85,7 @@ revisions (`doc/release_notes.rst`).
 | ECO setup, both modes, every corner | WNS >= 0 | worst +1.9 ps at SS in `func` (the base's `out_ready` path); +134.8 ps TT, +198.6 ps FF | run 13, signoff `slack` |
 | ECO hold | >= 0 | +5.1 ps FF, +12.5 ps SS, +9.9 ps TT | run 13, signoff `slack` |
 | ECO routing, DRC, LVS, IR drop | clean, 3% | pass; VDD 0.95%, VSS 1.01% | run 13, signoff `routing`, `drc`, `lvs`, `ir` |
-| ECO coefficient-to-packer latency | at most 8 cycles | 7 cycles at every slot on `workload` and `full`; the script then fails, since its `full` case must hold an issue on the buffer-full stall, which the ECO has none of | `python3 checks/latency.py` with every file replaced from `build/eco/rtl`, commit `7637550` |
+| ECO coefficient-to-packer latency | at most 8 cycles | 7 cycles, every lane and slot, on `workload` and `full` (stall never high; a lane buffer full for 5,875 cycles of `full`) | `make check-latency-eco`, commit `7b51559` |
 | ECO clock tree against the budgets | as the base | register skew 246.5 ps SS, 141.6 ps FF; clk and aclk -22.0 ps at SS (fail, as the base) | run 13, `make check-clock` |
 
 ### Open items
@@ -145,7 +145,8 @@ This is what continuous integration runs (`.ci/run`). It runs:
   the bench in the ECO revision on the patched RTL (`make tb-eco`), and the
   check that the ECO design description is generated from the current files
   (`make check-eco-design`, with its self-test),
-- the packer trace comparison in both revisions, the latency check, the
+- the packer trace comparison in both revisions, the latency check in both
+  revisions with its self-test (`make check-latency-selftest`), the
   four-state reset check, the open-position mask proof and the packer
   assertions,
 - the flow through placement with its floorplan check (`make ci-place`),
@@ -183,8 +184,8 @@ same stage again on that result, with the first pass's new nets extracted.
 `make signoff` then runs `make signoff-eco`: the ECO stage on the repaired
 database (`make -C flow eco eco-final`, see `eco/README.md`), `signoff run
 signoff/spiht_enc_eco.toml --out build/signoff/eco`, and `check-eco-cells`,
-`check-scan`, `check-mix`, `check-clock`, `check-util` and
-`check-trace-eco` on the ECO's final database. `make check-return-valid`
+`check-scan`, `check-mix`, `check-clock`, `check-util`,
+`check-trace-eco` and `check-latency-eco` on the ECO's final database and RTL. `make check-return-valid`
 runs the ECO sequencer's proof on its own.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make report`,
