@@ -126,6 +126,18 @@ view and on four damaged copies: one setup arc of `in_valid` moved by 2 ps,
 passes only if the intact view passes and every copy fails for its own
 reason.
 
+## Clock pin slew study
+
+`make clock-slew-study REVISION=...` reads each corner's SPEF from the views
+and times every register-to-register path of the `func` constraints, first
+with the SDC's driving cell on the clock pins and then with the driving cell
+left off `clk` and `aclk` and each pair of input slews from 10 to 60 ps
+(`CLOCK_SLEWS`). It writes the worst setup and hold slack and their end
+points to `build/handoff_work/REVISION/clock_slew.csv` and prints the worst
+hold of each corner. It judges nothing, and it stops if the SDC has no
+`set_driving_cell` on `all_inputs` or a corner finds no path. The integration
+notes give its figures. Each corner takes about 7 minutes at 4 threads.
+
 ## Run times
 
 On run 7's database, on this machine:
