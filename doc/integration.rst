@@ -133,6 +133,44 @@ Run  Corner  Clock     Earliest (ps)  Mean (ps)  Latest (ps)
 13   FF      ``clk``   205.8          247.9      344.7
 ===  ======  ========  =============  =========  =============
 
+Clock pin slew
+--------------
+
+The block's constraints drive ``clk`` and ``aclk`` through
+``BUFx4_ASAP7_75t_R``, which gives a rising slew at the pins of 56.6 and
+51.3 ps at SS, 36.2 and 32.6 ps at TT and 25.7 and 23.0 ps at FF. Your tree
+will give other slews. A pin's slew delays its whole tree, so it cancels on
+the paths within one clock but not on the paths between ``clk`` and ``aclk``.
+
+``make clock-slew-study REVISION=...`` (after ``make handoff``) times every
+register-to-register path of the ``func`` constraints again with the
+extracted parasitics, once with the constraints' driver and once for each
+pair of pin slews from 10 to 60 ps. At SS and TT the worst hold does not move
+(+11.7 and +9.1 ps in the base, +12.5 and +9.9 ps in the ECO revision), and
+setup stays above +36 ps at SS and +153 ps at TT. At FF the worst hold is on
+the paths from ``clk`` registers into ``u_axi_regs.received_sample`` on
+``aclk``, and it falls as the slew of ``aclk`` rises above that of ``clk``.
+The table gives the base's worst register-to-register hold slack at FF in
+ps on run 11's database, with the slew of ``clk`` in the rows and of ``aclk``
+in the columns, both in ps.
+
+===================  =====  =====  =====  =====  =====  =====
+``clk`` \\ ``aclk``   10     20     30     40     50     60
+===================  =====  =====  =====  =====  =====  =====
+10                   5.0    4.5    2.7    0.9    -0.3   -1.5
+20                   5.0    5.0    3.8    2.0    0.8    -0.4
+30                   5.0    5.0    4.6    2.8    1.6    0.4
+40                   5.0    5.0    5.0    3.5    2.3    1.1
+50                   5.0    5.0    5.0    4.0    2.8    1.6
+60                   5.0    5.0    5.0    4.5    3.3    2.1
+===================  =====  =====  =====  =====  =====  =====
+
+The ECO revision's figures are within 0.1 ps of these (+5.1 ps where the
+base reads +5.0, -1.6 ps at 10 and 60 ps). You must keep the slew of
+``aclk`` at the block's pin no more than 30 ps above that of ``clk`` at FF,
+where hold is at least +0.4 ps. Within 10 ps of each other, hold stays at
++1.6 ps or more. A slower ``clk`` than ``aclk`` costs nothing.
+
 Run 13's rows are the ECO revision's, whose ``aclk`` figures equal run 9's.
 Its four new flops join the base's leaves, and its 11,229 flip-flops on
 ``clk`` include them.
@@ -306,6 +344,8 @@ Margin inside the block
 Run 9 meets setup and hold in both modes at every corner, with little margin
 inside the block. Its worst setup slack is +5.4 ps at SS in ``func`` and its
 worst hold slack +5.0 ps at FF.
+Any chip condition that moves the internal hold paths by more than that,
+such as the clock pin slews above, needs hold repair at the chip.
 The block's own constraints carry 30 ps of setup and 8 ps of hold uncertainty,
 and 20 ps more between ``clk`` and ``aclk``. A flat chip run with the same
 uncertainty reads the block's internal paths as the block's own run does,
