@@ -60,9 +60,10 @@ These rows stand in ``signoff/pending``. None of them is a sign-off check.
   against 75 ps.
 - ``eco_mutant_return_valid``: in the ECO revision one control mutant
   survives. ``make check-return-valid`` proves that it changes no output of
-  the sequencer while the stall is held low, from registers at 0, with the
-  coefficient output compared while it is valid. A start from any state and
-  the scan-enable case are not proven.
+  the sequencer while the stall is held low, with ``scan_en`` free, from
+  registers at 0 and from any start state once a reset is asserted, with the
+  coefficient outputs compared while they are valid. Without a reset nothing
+  is proven, and scan shift and capture are not modelled.
 
 Three attempts on each clock row are recorded in ``r10_clock_tree.rst``.
 

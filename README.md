@@ -111,12 +111,14 @@ revisions (`doc/release_notes.rst`).
   its leaves, so it misses the same budgets (`make check-clock` on run 13's
   database: register skew 246.5 ps at SS, clk and aclk -22.0 ps at SS).
 - In the ECO revision, mutant 104 (`tree_sequencer.sv`, `return_valid`
-  stuck at 1) survives. `make check-return-valid` proves that the
-  sequencer's outputs do not change with it while the stall is held low, as
-  the ECO top holds it, starting from registers at 0 and comparing the
-  coefficient output only while `issue_valid` is high. A start from any
-  state and the case with `scan_en` high are not proven, and the proof takes
-  about 4 minutes, so it is not part of `make test`.
+  stuck at 1) survives. With the stall held low, as the ECO top holds it,
+  and `scan_en` free, `make check-return-valid` proves that the sequencer's
+  outputs do not change with it, both from registers at 0 and from any
+  independent start state of each copy once a reset is asserted. The
+  coefficient and significance outputs are compared only while `issue_valid`
+  is high, because they have no reset. Without a reset nothing is proven,
+  and scan shift and capture are not modelled. The proof takes about 12
+  minutes, so it is not part of `make test`.
 
 ## Tools
 
@@ -191,5 +193,6 @@ runs the ECO sequencer's proof on its own.
 Other targets: `make synth`, `make floorplan`, `make place`, `make report`,
 `make check`, `make image`, `make congestion-image`, `make image-final`,
 `make power-sources`, `make handoff` (hand-off views, see `handoff/README.md`),
+`make clock-slew-study`,
 `make check-liberty`, `make check-m7`, `make eco-rtl` and the ECO targets in
 `eco/README.md`, and the bench targets in `tb/README.rst`.
