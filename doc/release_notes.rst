@@ -22,6 +22,12 @@ hold for it. The ECO revision is the truncation change of the specification
 resized or moved against a limit of 400. The runs records ``r12_eco.rst``
 and ``r13_eco.rst`` give the sign-off runs.
 
+``make signoff-base`` from a clean clone with an empty build folder (run 14,
+``r14_clean.rst``) gave SIGNOFF PASS as well, with setup +13.6 ps at SS and
+hold +5.4 ps at FF, on a database that differs from run 9's in one mirrored
+cell of the detailed placement and everything after it. The ECO revision has
+not yet been signed off from a clean clone.
+
 Targets
 =======
 

@@ -42,6 +42,7 @@ Run  Commit      Lanes  Stage         Cells   WNS (ps)  TNS      Hold (ps)  Over
 12   329fbbc     14     ECO round 3   351     -15.8     -37.0    +12.7      \-        0      \-
 13   168a4f4     14     ECO patch     \-      -118.9    -856.9   -35.1      \-        0      \-
 13   168a4f4     14     ECO round 1   393     +1.9      0        +12.5      \-        0      \-
+14   d16abce     14     repair 2      42,930  +13.6     0        +23.2      0         0      \-
 ===  ==========  =====  ============  ======  ========  =======  =========  ========  =====  ==========
 
 Cells are all cells of the synthesized netlist, SRAMs and clock gates
@@ -97,10 +98,16 @@ database. Its first round met the margin (+32.0 ps in the flow's timing), so
 no second round ran. The round-1 row's WNS and hold are sign-off's at SS on
 the final database, and its cells are the disturbance count.
 
+Run 14 rebuilt the block from a clean clone with an empty build folder
+(``make signoff-base``, flow of commit ``d16abce``, checks of ``f51cb3a``).
+Its detailed placement mirrored one cell more than run 9's, so its database
+differs from run 9's, and its row gives sign-off's setup and hold at SS and
+sign-off's cell count (``r14_clean.rst``).
+
 Records: ``r01_first_place.rst``, ``r02_sizing.rst``, ``r03_place.rst``,
 ``r04_cts_grt.rst``, ``r06_route.rst``, ``r07_signoff.rst``,
 ``r08_m7_tracks.rst``, ``r09_closure.rst``, ``r10_clock_tree.rst``,
-``r11_eco.rst``, ``r12_eco.rst``, ``r13_eco.rst``.
+``r11_eco.rst``, ``r12_eco.rst``, ``r13_eco.rst``, ``r14_clean.rst``.
 
 ``signoff.csv`` holds the main figures of run 9's whole sign-off run, written
 by ``signoff run signoff/spiht_enc.toml --record``; the sign-off check

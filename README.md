@@ -41,6 +41,17 @@ PASS** (29 passed; the same checks not applicable), so the base revision has
 its release sign-off (`runs/r12_eco.rst`, flow scripts of commit `f0764be`,
 sign-off configuration of commit `329fbbc`).
 
+Run 14 ran `make signoff-base` on a fresh clone with an empty build folder
+(flow of commit `d16abce`, checks and sign-off configuration of commit
+`f51cb3a`): **SIGNOFF PASS** (29 passed; the same checks not applicable),
+with setup +13.6 ps at SS and hold +5.4 ps at FF, and every own check passing
+but `check-clock`, as on run 9's database. Its database is not run 9's,
+because the detailed placement's mirroring step flipped one cell more, and
+a rerun of that step on the same input gave run 9's placement again. A
+rebuild is thus expected to sign off but not to be bit-identical. The
+release and the figures below stay those of run 9's database
+(`runs/r14_clean.rst`).
+
 The ECO revision `spiht_enc_eco` is signed off. Run 13's ECO stage (commit
 `168a4f4`) patched and routed run 11's database with a disturbance of 393
 cells (limit 400), and `signoff run signoff/spiht_enc_eco.toml --record` on
@@ -96,10 +107,16 @@ revisions (`doc/release_notes.rst`).
   is 458 ps) and a few slow leaves, and the SRAM clock pins up to 90 ps from
   the register mean against 75. The next tree build should balance the small
   gated leaves against the register tree and feed the SRAM buffers closer to
-  their leaves.
+  their leaves. Run 14's rebuild reads 208.8 ps at SS and 136.4 ps at FF,
+  with the SRAM pins within 54.3 ps.
 - clk and aclk differ by 22.1 ps at SS at the port registers (limit 20).
   The repair's trim balances the all-register means, which it brought to
   -2.9 ps; it should balance the port-register means instead.
+- `make signoff` of the ECO revision from a clean clone has not run. Run 14
+  signed off the base from a clean clone, and its ECO stage was started on
+  that database but not finished in time.
+- The detailed placement's mirroring step does not repeat every time on the
+  same input (run 14), so a rebuild gives a database of its own.
 - The repair stage times the nets that it creates without parasitics, so a
   second pass was needed to close hold. Extracting the changed nets within the
   stage would make one pass enough.
