@@ -115,7 +115,14 @@ repair's final DEF).
 Not run
 =======
 
-The ECO revision's stage was started on this database in parallel with the
-sign-off, and its sign-off from the clean clone was not run in this session.
+The ECO revision's stage (``make -C flow eco-final``) was started on this
+database at 16:27, beside the sign-off, and was stopped unfinished at
+18:03. By then it had written the same patch as run 13 (322 cells added and
+legalized), sized the new cells from -195.7 to -63.9 ps of setup on
+placement estimates (run 13: -196.3 to -64.4 ps), and was in its second
+patch route, after the router found no access point on
+``u_stream_concat.tag2_header[0]$_SDFF_PN0_/SE`` and the stage stripped the
+163 nets around it. The ECO revision's sign-off from a clean clone was not
+run.
 ``signoff run --release`` was not run on run 14's database, because the
 release stands on run 11's.
