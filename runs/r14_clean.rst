@@ -124,5 +124,6 @@ patch route, after the router found no access point on
 ``u_stream_concat.tag2_header[0]$_SDFF_PN0_/SE`` and the stage stripped the
 163 nets around it. The ECO revision's sign-off from a clean clone was not
 run.
+
 ``signoff run --release`` was not run on run 14's database, because the
 release stands on run 11's.
