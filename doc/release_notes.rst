@@ -26,7 +26,10 @@ and ``r13_eco.rst`` give the sign-off runs.
 ``r14_clean.rst``) gave SIGNOFF PASS as well, with setup +13.6 ps at SS and
 hold +5.4 ps at FF, on a database that differs from run 9's in one mirrored
 cell of the detailed placement and everything after it. The ECO revision has
-not yet been signed off from a clean clone.
+not yet been signed off from a clean clone: on the rebuilt bases of runs 14
+and 15 its stage's first patch route finds no access point on one scan
+enable pin, and the fallback reroutes the whole die instead of the patch
+(``r15_clean.rst``).
 
 Targets
 =======

@@ -8,42 +8,44 @@ OCV (10% on the SRAMs) and the specification's uncertainty, on ideal clocks
 before the clock tree. Area is standard cells and SRAMs. A dash is a figure
 that the stage does not give.
 
-===  ==========  =====  ============  ======  ========  =======  =========  ========  =====  ==========
-Run  Commit      Lanes  Stage         Cells   WNS (ps)  TNS      Hold (ps)  Overflow  DRC    Area (um2)
-===  ==========  =====  ============  ======  ========  =======  =========  ========  =====  ==========
-1    before      12     placement     66,983  +28.4     0        +14.8      \-        \-     \-
+===  ==========  =====  ============  ======  ========  =======  =========  ========  ======  ==========
+Run  Commit      Lanes  Stage         Cells   WNS (ps)  TNS      Hold (ps)  Overflow  DRC     Area (um2)
+===  ==========  =====  ============  ======  ========  =======  =========  ========  ======  ==========
+1    before      12     placement     66,983  +28.4     0        +14.8      \-        \-      \-
      621e6a4
-2    aa3d29d     10     synthesis     34,641  \-        \-       \-         \-        \-     20,102
-2    aa3d29d     12     synthesis     40,361  \-        \-       \-         \-        \-     22,283
-2    aa3d29d     14     synthesis     46,213  \-        \-       \-         \-        \-     24,493
-3    aa3d29d     14     placement     45,226  +176.9    0        +23.7      \-        \-     25,831
-4    7812d7a     14     clock tree    \-      +3.3      0        +10.1      \-        \-     \-
-4    7812d7a     14     global route  \-      +5.0      0        -80        0         \-     \-
-5    7812d7a     14     placement     45,126  +180.4    0        +23.3      \-        \-     25,835
-6    8e299d7     14     placement     45,135  +133.7    0        +23.0      \-        \-     25,836
-6    8d11b3d     14     clock tree    \-      +1.9      0        +14.0      \-        \-     \-
-6    8d11b3d     14     global route  \-      +12.0     0        +13.7      0         \-     \-
-6    6404153     14     final         54,549  +2.2      0        -14.7      0         0      26,845
-7    60a6b75     14     clock tree    \-      +1.9      0        +14.0      \-        \-     \-
-7    60a6b75     14     global route  \-      +1.6      0        +13.6      0         \-     \-
-7    c260be9     14     final         54,826  -21.0     -21.0    -11.5      0         0      26,865
-7    c260be9     14     ECO route     \-      \-        \-       \-         \-        \-     \-
-9    c17ba2a     14     clock tree    \-      +4.9      0        +14.4      \-        \-     \-
-9    c17ba2a     14     global route  \-      -1.3      -1.3     +11.4      0         \-     \-
-9    c17ba2a     14     final         \-      +33.1     0        -1.4       0         0      \-
-9    6414c0a     14     repair 1      \-      +33.7     0        -9.3       0         0      \-
-9    6414c0a     14     repair 2      42,930  +5.4      0        +11.7      0         0      \-
-10   48b3e41     14     tree a1       \-      +2.3      0        +14.9      \-        \-     \-
-10   48b3e41     14     tree a2       \-      -2.3      -2.3     +20.6      \-        \-     \-
-11   f0764be     14     repair 2      42,930  +5.4      0        +11.7      0         0      \-
-11   3bf0f8e     14     ECO patch     \-      -119.1    -1069.9  -35.1      \-        0      \-
-12   07beef1     14     ECO round 1   \-      -83.8     -424.3   +8.3       \-        0      \-
-12   329fbbc     14     ECO patch     \-      -118.9    -856.9   -35.1      \-        0      \-
-12   329fbbc     14     ECO round 3   351     -15.8     -37.0    +12.7      \-        0      \-
-13   168a4f4     14     ECO patch     \-      -118.9    -856.9   -35.1      \-        0      \-
-13   168a4f4     14     ECO round 1   393     +1.9      0        +12.5      \-        0      \-
-14   d16abce     14     repair 2      42,930  +13.6     0        +23.2      0         0      \-
-===  ==========  =====  ============  ======  ========  =======  =========  ========  =====  ==========
+2    aa3d29d     10     synthesis     34,641  \-        \-       \-         \-        \-      20,102
+2    aa3d29d     12     synthesis     40,361  \-        \-       \-         \-        \-      22,283
+2    aa3d29d     14     synthesis     46,213  \-        \-       \-         \-        \-      24,493
+3    aa3d29d     14     placement     45,226  +176.9    0        +23.7      \-        \-      25,831
+4    7812d7a     14     clock tree    \-      +3.3      0        +10.1      \-        \-      \-
+4    7812d7a     14     global route  \-      +5.0      0        -80        0         \-      \-
+5    7812d7a     14     placement     45,126  +180.4    0        +23.3      \-        \-      25,835
+6    8e299d7     14     placement     45,135  +133.7    0        +23.0      \-        \-      25,836
+6    8d11b3d     14     clock tree    \-      +1.9      0        +14.0      \-        \-      \-
+6    8d11b3d     14     global route  \-      +12.0     0        +13.7      0         \-      \-
+6    6404153     14     final         54,549  +2.2      0        -14.7      0         0       26,845
+7    60a6b75     14     clock tree    \-      +1.9      0        +14.0      \-        \-      \-
+7    60a6b75     14     global route  \-      +1.6      0        +13.6      0         \-      \-
+7    c260be9     14     final         54,826  -21.0     -21.0    -11.5      0         0       26,865
+7    c260be9     14     ECO route     \-      \-        \-       \-         \-        \-      \-
+9    c17ba2a     14     clock tree    \-      +4.9      0        +14.4      \-        \-      \-
+9    c17ba2a     14     global route  \-      -1.3      -1.3     +11.4      0         \-      \-
+9    c17ba2a     14     final         \-      +33.1     0        -1.4       0         0       \-
+9    6414c0a     14     repair 1      \-      +33.7     0        -9.3       0         0       \-
+9    6414c0a     14     repair 2      42,930  +5.4      0        +11.7      0         0       \-
+10   48b3e41     14     tree a1       \-      +2.3      0        +14.9      \-        \-      \-
+10   48b3e41     14     tree a2       \-      -2.3      -2.3     +20.6      \-        \-      \-
+11   f0764be     14     repair 2      42,930  +5.4      0        +11.7      0         0       \-
+11   3bf0f8e     14     ECO patch     \-      -119.1    -1069.9  -35.1      \-        0       \-
+12   07beef1     14     ECO round 1   \-      -83.8     -424.3   +8.3       \-        0       \-
+12   329fbbc     14     ECO patch     \-      -118.9    -856.9   -35.1      \-        0       \-
+12   329fbbc     14     ECO round 3   351     -15.8     -37.0    +12.7      \-        0       \-
+13   168a4f4     14     ECO patch     \-      -118.9    -856.9   -35.1      \-        0       \-
+13   168a4f4     14     ECO round 1   393     +1.9      0        +12.5      \-        0       \-
+14   d16abce     14     repair 2      42,930  +13.6     0        +23.2      0         0       \-
+15   518d8bd     14     repair 2      \-      +41.3     0        +23.2      0         0       \-
+15   518d8bd     14     ECO route 2   \-      \-        \-       \-         \-        21,991  \-
+===  ==========  =====  ============  ======  ========  =======  =========  ========  ======  ==========
 
 Cells are all cells of the synthesized netlist, SRAMs and clock gates
 included, except in run 3, where they are the placed cells without taps.
@@ -104,10 +106,19 @@ Its detailed placement mirrored one cell more than run 9's, so its database
 differs from run 9's, and its row gives sign-off's setup and hold at SS and
 sign-off's cell count (``r14_clean.rst``).
 
+Run 15 rebuilt the block again from a clean clone on a machine with no
+earlier build (commit 518d8bd). Its repair row is the flow's own figure with
+the flow's extraction (no sign-off ran), equal to run 14's flow figures; its
+database is neither run 9's nor run 14's. Its ECO stage met no pin access on
+one scan enable in the first patch route, and the fallback's second route
+worked over the whole die: the ECO row is the router's count after its first
+iteration. The stage was stopped unfinished (``r15_clean.rst``).
+
 Records: ``r01_first_place.rst``, ``r02_sizing.rst``, ``r03_place.rst``,
 ``r04_cts_grt.rst``, ``r06_route.rst``, ``r07_signoff.rst``,
 ``r08_m7_tracks.rst``, ``r09_closure.rst``, ``r10_clock_tree.rst``,
-``r11_eco.rst``, ``r12_eco.rst``, ``r13_eco.rst``, ``r14_clean.rst``.
+``r11_eco.rst``, ``r12_eco.rst``, ``r13_eco.rst``, ``r14_clean.rst``,
+``r15_clean.rst``.
 
 ``signoff.csv`` holds the main figures of run 9's whole sign-off run, written
 by ``signoff run signoff/spiht_enc.toml --record``; the sign-off check

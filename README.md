@@ -114,7 +114,16 @@ revisions (`doc/release_notes.rst`).
   -2.9 ps; it should balance the port-register means instead.
 - `make signoff` of the ECO revision from a clean clone has not run. Run 14
   signed off the base from a clean clone, and its ECO stage was started on
-  that database but not finished in time.
+  that database but not finished in time. Run 15 rebuilt the base again from
+  a clean clone (flow figures equal to run 14's, a database of its own) and
+  ran `make signoff-eco` on it: on both rebuilt bases the ECO stage's first
+  patch route finds no access point on the scan enable of
+  `u_stream_concat.tag2_header[0]`, and the fallback's second route then
+  reroutes the whole die (21,991 violations after its first iteration in
+  run 15), where run 13's base routed the patch at once. The stage was
+  stopped unfinished, so the ECO stage is not robust to a rebuilt base; the
+  patch placement should keep that pin reachable and the fallback should
+  reroute only the nets around it (`runs/r15_clean.rst`).
 - The detailed placement's mirroring step does not repeat every time on the
   same input (run 14), so a rebuild gives a database of its own.
 - The repair stage times the nets that it creates without parasitics, so a
