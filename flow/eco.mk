@@ -29,6 +29,10 @@ ECO_SETUP_PASSES ?= 6
 # the Liberty max_transition of every output pin of the cells in use
 ECO_SLEW_LIMIT ?= 320
 
+# Detailed routes of one step, each on the nets around the last one's
+# unreachable pin stripped (DRT-1231, eco_procs.tcl)
+ECO_ROUTE_ATTEMPTS ?= 3
+
 # The router's result depends on its thread count, so the stage always runs on this many
 ECO_CORES ?= 8
 
@@ -93,7 +97,7 @@ eco: eco-patch
 	  ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH_TCL=$(ECO_PATCH)/patch.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
 	  ECO_SETUP_SLACK_GAP=$(ECO_SETUP_SLACK_GAP) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) \
-	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
+	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS)
 
 # Final database, GDS and timing of the eco variant
 eco-final: eco

@@ -144,28 +144,111 @@ proc touch_net {net} {
 }
 
 # Route, and reroute the nets around any pin that the router cannot reach
-# The router names one pin without an access point and stops. The wires of
-# every cell within 2 um of it hold the tracks over the pin, so their nets
-# are routed again too.
-proc route_attempt {} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    return ""
+# Each detailed route runs in an OpenROAD process of its own, on the
+# database as this session last wrote it, and this session then takes the
+# routed wires of every net from the database that process wrote.
+#
+# The router stops with DRT-1231 when a search-and-repair worker rips up a
+# net whose wire meets a pin at a point of the pin's shape (the M2 bar of a
+# scan flop's SE, D or SI pin, up to 1 um long) while every access point of
+# that pin lies outside the worker. Run 15's stage met this on
+# u_stream_concat.tag2_header[0]/SE, whose base wire ends on the far end of
+# the pin's M2 bar, in the third iteration of its first patch route. A
+# detailed route that stopped leaves the router's own copy of the design
+# holding the wires of the iterations it finished, which it never wrote to
+# the database, and a second detailed_route in the same session starts from
+# that copy: run 15's second attempt began with 21,991 violations and rerouted
+# the whole die. Here the session that stopped is thrown away, and the next
+# attempt starts from this session's database, in which the nets of every
+# cell within 2 um of the named pin are stripped and given new guides.
+proc route_in_process {name} {
+  set odb $::env(RESULTS_DIR)/$name.odb
+  set routed $::env(RESULTS_DIR)/${name}_routed.odb
+  set log $::env(LOG_DIR)/$name.log
+  write_db $odb
+  file delete -force $routed
+  set script $::env(RESULTS_DIR)/$name.route.tcl
+  set file [open $script w]
+  puts $file "read_db $odb"
+  puts $file "source $::env(FLOW_DIR)/scripts/route_layers.tcl"
+  puts $file "detailed_route -verbose 1"
+  puts $file "write_db $routed"
+  close $file
+  set failed [catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
+    >& $log} message]
+  set file [open $log]
+  set output [read $file]
+  close $file
+  foreach line [split $output "\n"] {
+    if {[regexp {Number of violations|Number of guides|Total wire length =|DRT-1231} $line]} {
+      puts "  $name: $line"
+    }
   }
-  if {![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-    error "detailed route failed: $message"
+  if {[regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    return $pin_name
   }
-  return $pin_name
+  if {$failed || ![file exists $routed]} {
+    error "detailed route of $odb failed without writing $routed (see $log): $message"
+  }
+  take_wires $routed
+  return ""
+}
+
+# Take every signal net's wire from a routed database of the same design
+# The wires are appended whole, with the router's patches, and each net is
+# checked to hold the same wire length and shape count as in the file.
+proc take_wires {routed} {
+  set block [ord::get_db_block]
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $routed
+  set source [[$db getChip] getBlock]
+  set taken 0
+  set signal_nets {}
+  foreach database [list $block $source] {
+    set count 0
+    foreach net [$database getNets] {
+      if {![$net isSpecial]} {
+        incr count
+      }
+    }
+    lappend signal_nets $count
+  }
+  if {[lindex $signal_nets 0] != [lindex $signal_nets 1]} {
+    error "routed database $routed holds [lindex $signal_nets 1] signal nets, this session [lindex $signal_nets 0]"
+  }
+  foreach other [$source getNets] {
+    if {[$other isSpecial]} {
+      continue
+    }
+    set net [$block findNet [$other getName]]
+    if {$net eq "NULL"} {
+      error "routed database $routed holds net [$other getName], which this session does not"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [$other getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set copy [odb::dbWire_create $net]
+    $copy append $wire
+    if {[$copy length] != [$wire length] || [$copy count] != [$wire count]} {
+      error "net [$net getName]: the wire taken from $routed differs from its source"
+    }
+    incr taken
+  }
+  odb::dbDatabase_destroy $db
+  puts "ECO route: wires of $taken nets taken from $routed"
 }
 
 proc route_changed {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  incr ::route_count
   set attempt 1
-  while {[set pin_name [route_attempt]] ne ""} {
-    if {$attempt >= $::env(REPAIR_ROUTE_ATTEMPTS)} {
+  while {[set pin_name [route_in_process 8_eco_route${::route_count}_$attempt]] ne ""} {
+    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
       error "detailed route found no access point on $pin_name after $attempt attempts"
     }
     incr attempt
@@ -193,6 +276,7 @@ proc route_changed {} {
     puts "ECO: no access point on $pin_name, $stripped nets around it stripped, route attempt $attempt"
   }
 }
+set ::route_count 0
 
 # Save the routed database, extract its wires in a process of its own and
 # read them at every corner

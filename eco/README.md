@@ -169,8 +169,23 @@ legalizes only the new cells, with every base cell locked and one free site
 on each side of each new cell. It strips the wires of every net whose pins
 changed or whose cells moved, gives them new guides by incremental global
 route, and runs the detailed router, which keeps the wires of the other nets
-unless one breaks a rule beside a new wire. On DRT-1231 it strips the nets
-around the named pin and routes again, as the repair stage does. It then
+unless one breaks a rule beside a new wire. Each detailed route runs in an
+OpenROAD process of its own on the database that the stage writes just
+before it, and the stage then takes every signal net's wire from the
+database that process wrote (checked net by net for equal length and shape
+count). When the router stops with DRT-1231, the stage throws that process
+away, strips the nets of every cell within 2 um of the named pin, gives them
+new guides and routes again in a new process, up to `ECO_ROUTE_ATTEMPTS`
+(3) times. A second route in the same session, as the stage did up to
+run 15, starts from the router's own copy of the design, which still holds
+the unwritten wires of the route that stopped; run 15's second attempt
+began with 21,991 violations over the whole die. The router raises
+DRT-1231, as its source reads, when a search-and-repair worker rips up a net
+whose wire meets a pin inside the worker while every access point of that
+pin lies outside it; the scan flops' SE, D and SI pins each have an M2 bar
+of up to 1 um, and run 15's base wire on `tag2_header[0]` SE ends on the far
+end of that bar from the pin's access point on M1. The base's repair stage
+still retries in its own session; it has not met DRT-1231 since run 9. It then
 writes the database and extracts it in a separate OpenROAD process, because
 OpenRCX orders each net's wires and drops the router's patch shapes from
 the database that it extracts. Before the patch is routed (on placement
