@@ -185,7 +185,7 @@ whose wire meets a pin inside the worker while every access point of that
 pin lies outside it; the scan flops' SE, D and SI pins each have an M2 bar
 of up to 1 um, and run 15's base wire on `tag2_header[0]` SE ends on the far
 end of that bar from the pin's access point on M1. The base's repair stage
-still retries in its own session; it has not met DRT-1231 since run 9. It then
+still retries in its own session; it met no DRT-1231 in runs 9, 14 and 15. It then
 writes the database and extracts it in a separate OpenROAD process, because
 OpenRCX orders each net's wires and drops the router's patch shapes from
 the database that it extracts. Before the patch is routed (on placement
