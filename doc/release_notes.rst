@@ -25,11 +25,14 @@ and ``r13_eco.rst`` give the sign-off runs.
 ``make signoff-base`` from a clean clone with an empty build folder (run 14,
 ``r14_clean.rst``) gave SIGNOFF PASS as well, with setup +13.6 ps at SS and
 hold +5.4 ps at FF, on a database that differs from run 9's in one mirrored
-cell of the detailed placement and everything after it. The ECO revision has
-not yet been signed off from a clean clone: on the rebuilt bases of runs 14
-and 15 its stage's first patch route finds no access point on one scan
-enable pin, and the fallback reroutes the whole die instead of the patch
-(``r15_clean.rst``).
+cell of the detailed placement and everything after it. Run 16 (``r16_eco.rst``)
+signed off run 15's clean-clone base the same way (SIGNOFF PASS, 29 passed,
+with run 14's figures) and ran the ECO stage of commit ``65b5a53`` on it,
+which routes in processes of their own and recovered from one stop of the
+router (DRT-1231 on a scan enable pin); ``make signoff-eco`` on the result
+gave SIGNOFF PASS (30 passed), with setup +13.2 ps at SS, hold +1.0 ps at
+FF and a disturbance of 400 cells, the limit itself. These clean-clone
+databases are not the release's.
 
 Targets
 =======

@@ -45,6 +45,9 @@ Run  Commit      Lanes  Stage         Cells   WNS (ps)  TNS      Hold (ps)  Over
 14   d16abce     14     repair 2      42,930  +13.6     0        +23.2      0         0       \-
 15   518d8bd     14     repair 2      \-      +41.3     0        +23.2      0         0       \-
 15   518d8bd     14     ECO route 2   \-      \-        \-       \-         \-        21,991  \-
+16   518d8bd     14     repair 2      42,930  +13.6     0        +23.2      0         0       \-
+16   65b5a53     14     ECO patch     \-      -137.9    -2533.4  +7.5       \-        0       \-
+16   65b5a53     14     ECO round 1   400     +13.2     0        +9.3       \-        0       \-
 ===  ==========  =====  ============  ======  ========  =======  =========  ========  ======  ==========
 
 Cells are all cells of the synthesized netlist, SRAMs and clock gates
@@ -114,11 +117,20 @@ one scan enable in the first patch route, and the fallback's second route
 worked over the whole die: the ECO row is the router's count after its first
 iteration. The stage was stopped unfinished (``r15_clean.rst``).
 
+Run 16 signed off run 15's base database (``make signoff-base``; its row is
+sign-off's, equal to run 14's) and ran the ECO stage of commit 65b5a53 on
+it, which runs each detailed route in a process of its own and, on
+DRT-1231, starts the next attempt from the stage's own database. Its patch
+route stopped once on the same pin and routed clean at the second attempt;
+its rows are the flow's ``eco_patch`` line and, for round 1, sign-off's
+setup and hold at SS on the final database with the disturbance count
+(``r16_eco.rst``).
+
 Records: ``r01_first_place.rst``, ``r02_sizing.rst``, ``r03_place.rst``,
 ``r04_cts_grt.rst``, ``r06_route.rst``, ``r07_signoff.rst``,
 ``r08_m7_tracks.rst``, ``r09_closure.rst``, ``r10_clock_tree.rst``,
 ``r11_eco.rst``, ``r12_eco.rst``, ``r13_eco.rst``, ``r14_clean.rst``,
-``r15_clean.rst``.
+``r15_clean.rst``, ``r16_eco.rst``.
 
 ``signoff.csv`` holds the main figures of run 9's whole sign-off run, written
 by ``signoff run signoff/spiht_enc.toml --record``; the sign-off check

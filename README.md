@@ -52,6 +52,11 @@ rebuild is thus expected to sign off but not to be bit-identical. The
 release and the figures below stay those of run 9's database
 (`runs/r14_clean.rst`).
 
+Run 16 ran `make signoff-base` on run 15's clean-clone database (flow of
+commit `518d8bd`): **SIGNOFF PASS** (29 passed), with run 14's figures
+(setup +13.6 ps at SS, hold +5.4 ps at FF), and every own check passing but
+`check-clock` (`runs/r16_eco.rst`).
+
 The ECO revision `spiht_enc_eco` is signed off. Run 13's ECO stage (commit
 `168a4f4`) patched and routed run 11's database with a disturbance of 393
 cells (limit 400), and `signoff run signoff/spiht_enc_eco.toml --record` on
@@ -60,7 +65,14 @@ levels, faults and record not applicable), and `signoff run
 signoff/spiht_enc_eco.toml --release` after it gave **SIGNOFF PASS** (30
 passed), so the ECO revision has its release sign-off (`runs/r13_eco.rst`,
 sign-off configuration of commit `97429c1`). The ECO rows of the table below
-come from those runs. Release 1.0 holds both
+come from those runs.
+
+Run 16 ran the ECO stage of commit `65b5a53` on run 15's clean-clone base
+and `make signoff-eco` on the result: **SIGNOFF PASS** (30 passed; antenna,
+rebuilt, levels and faults not applicable), with setup +13.2 ps at SS, hold
++1.0 ps at FF and a disturbance of 400 cells, and every own check passing
+but `check-clock`. Both revisions thus also sign off from a clean clone
+(`runs/r16_eco.rst`); the release stays on runs 11 and 13. Release 1.0 holds both
 revisions (`doc/release_notes.rst`).
 
 | Target | Limit | Measured | Source |
@@ -112,18 +124,21 @@ revisions (`doc/release_notes.rst`).
 - clk and aclk differ by 22.1 ps at SS at the port registers (limit 20).
   The repair's trim balances the all-register means, which it brought to
   -2.9 ps; it should balance the port-register means instead.
-- `make signoff` of the ECO revision from a clean clone has not run. Run 14
-  signed off the base from a clean clone, and its ECO stage was started on
-  that database but not finished in time. Run 15 rebuilt the base again from
-  a clean clone (flow figures equal to run 14's, a database of its own) and
-  ran `make signoff-eco` on it: on both rebuilt bases the ECO stage's first
-  patch route finds no access point on the scan enable of
-  `u_stream_concat.tag2_header[0]`, and the fallback's second route then
-  reroutes the whole die (21,991 violations after its first iteration in
-  run 15), where run 13's base routed the patch at once. The stage was
-  stopped unfinished, so the ECO stage is not robust to a rebuilt base; the
-  patch placement should keep that pin reachable and the fallback should
-  reroute only the nets around it (`runs/r15_clean.rst`).
+- The ECO stage runs each detailed route in an OpenROAD process of its own
+  and, when the router stops with DRT-1231, starts the next attempt from
+  the stage's own database with the nets around the pin stripped (commit
+  `00d9d09`). On run 15's base its first patch route met DRT-1231 on the
+  scan enable of `u_stream_concat.tag2_header[0]`, as in runs 14 and 15, and
+  the second attempt routed clean (run 16). The stage recovers from the
+  fault but does not avoid it, and each failed attempt costs a whole route
+  (47 minutes in run 16). The base's repair stage still retries a route in
+  its own session; it met no DRT-1231 in runs 9, 14 and 15.
+- On run 15's base the ECO disturbance is 400, the specification's limit
+  itself (393 on run 11's base); the stage does not bound its own repair by
+  the limit, so a base that needs more repair would exceed it. The ECO's
+  hold at FF is +1.0 ps on that base. The release's ECO database (run 13)
+  came from the stage as it was before commit `00d9d09`, which was not rerun
+  on run 11's base (`runs/r16_eco.rst`).
 - The detailed placement's mirroring step does not repeat every time on the
   same input (run 14), so a rebuild gives a database of its own.
 - The repair stage times the nets that it creates without parasitics, so a
