@@ -2,8 +2,8 @@
 Run 16: the ECO stage with each route in a process of its own
 =====================================================================
 
-Run 16 ran on run 15's clean-clone build, on the same machine, in one
-session: ``make signoff-base`` on run 15's base database, and ``make
+Run 16 ran on run 15's clean clone, on the same machine: ``make
+signoff-base`` on run 15's base database, and ``make
 signoff-eco`` with the ECO stage of commit ``65b5a53``, which routes in
 processes of their own. Both ran in the clone's own build folder, so every
 flow stage of the base was skipped by its content hash, and the ECO's
@@ -188,7 +188,7 @@ The ECO stage now completes on a rebuilt base: run 15's base, which stopped
 runs 14's and 15's stages, gives a signed-off ECO revision with the stage's
 fallback used once. The chain from a clean clone is the base flow (run 15),
 ``make signoff-base`` and ``make signoff-eco`` (this run); it ran in three
-parts over two sessions, with the build folder kept between them.
+parts, with the build folder kept between them.
 
 The release stays on run 11's base and run 13's ECO database. Run 13's
 database came from the stage of commit ``168a4f4``, which routed in the
