@@ -24,7 +24,7 @@ root. The third target checks run 9's own tree::
 or ``-r09``) writes every leaf net's arrival, latest first, to
 ``build/cts_study/reports`` and prints the check's figures on the flow's own
 clock wire estimate. ``flow/scripts/cts_study_repair.tcl`` takes the place of
-``cts_repair.tcl``, with its procedures in ``cts_study_balance.tcl``, and the
+``cts_repair.tcl``, with its procedures in ``clock_balance.tcl``, and the
 report is ``cts_study_leaves.tcl``. ``cts_prepare.tcl`` and the tree builder's
 settings are run 9's. A second run of ``cts-study-a1`` wrote a database with
 the same checksum as the first.

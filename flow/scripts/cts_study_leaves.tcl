@@ -29,7 +29,7 @@ if {[info exists ::env(STUDY_CLOCK_LAYER)] && $::env(STUDY_CLOCK_LAYER) ne ""} {
 estimate_parasitics -placement
 progress "measuring the register arrivals"
 set latencies [::clock_arrival::latencies]
-source $::env(FLOW_DIR)/scripts/cts_study_balance.tcl
+source $::env(FLOW_DIR)/scripts/clock_balance.tcl
 set port_registers [find_port_registers]
 
 # Find the driver of a net

@@ -1,7 +1,7 @@
 # Clock tree study repair
 
 source $::env(FLOW_DIR)/scripts/stage_timing.tcl
-source $::env(FLOW_DIR)/scripts/cts_study_balance.tcl
+source $::env(FLOW_DIR)/scripts/clock_balance.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -81,7 +81,7 @@ estimate_parasitics -placement
 if {$::env(STUDY_BALANCE)} {
   move_lockup_latches
   skip_late_subtrees clk slow $::env(STUDY_BALANCE_STEP)
-  balance_clock_branches clk slow
+  balance_clock_branches clk slow $::env(STUDY_BALANCE_STEP) $::env(STUDY_BALANCE_ROUNDS)
 }
 
 # Measure each clock's mean arrival at its port registers at SS

@@ -78,11 +78,9 @@ proc clock_branch_arrivals {clock corner} {
 # more, and the arrivals are measured again after every round. Only delay
 # buffers are skipped, because skipping a tree buffer would move its whole
 # subtree onto the net above.
-proc balance_clock_branches {clock corner} {
+proc balance_clock_branches {clock corner step rounds} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set step $::env(STUDY_BALANCE_STEP)
-  set rounds $::env(STUDY_BALANCE_ROUNDS)
   set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
   set skipped 0
   set added 0
