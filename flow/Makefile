@@ -68,7 +68,7 @@ place: floorplan
 	  > $(STAMPS)/place_settings/config.mk
 	@$(STAGE) place $(STAMPS)/place $(RESULTS)/3_place.odb \
 	  $(STAMPS)/floorplan $(STAMPS)/place_settings/config.mk $(SCRIPTS)/scan_chains.tcl $(SCRIPTS)/pins.tcl \
-	  $(SCRIPTS)/place_halos.tcl $(SCRIPTS)/release_halos.tcl -- \
+	  $(SCRIPTS)/place_halos.tcl $(SCRIPTS)/release_halos.tcl $(SCRIPTS)/mirror_stable.tcl -- \
 	  $(ORFS) do-place
 
 # Timing and sign-off readiness at placement

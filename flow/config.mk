@@ -84,6 +84,11 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_halos.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/release_halos.tcl
 
+# Mirror cells with ties broken by net id
+# The built-in mirroring visits nets of equal HPWL in heap-address order, so
+# a rebuild flipped 4,629 cells where others flipped 4,628 on the same input.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/mirror_stable.tcl
+
 # Put the west and east pins on M6, the lowest layer that crosses the edge
 # memory columns, since M5 runs north to south and M1 to M4 are obstructed.
 export IO_PLACER_H = M6
