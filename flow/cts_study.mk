@@ -135,3 +135,12 @@ $(addprefix cts-study-first-,$(STUDY_FIRST)): cts-study-first-%:
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile -f $(FLOW_DIR)/cts_study.mk clock-wires \
 	  CW_HOME=$(STUDY_HOME)/$*f CW_DB=$(STUDY_HOME)/$*f/results/asap7/spiht_enc/base/5_1_grt.odb \
 	  CW_MODELS='m5 grt' CW_NAME=$*f_grt
+
+# Route the clock-first variant in detail and extract it
+.PHONY: $(addprefix cts-study-first-route-,$(STUDY_FIRST))
+
+$(addprefix cts-study-first-route-,$(STUDY_FIRST)): cts-study-first-route-%:
+	$(call study_orfs,$*f) NUM_CORES=$(STUDY_ROUTE_CORES) do-5_2_route
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile -f $(FLOW_DIR)/cts_study.mk clock-wires \
+	  CW_HOME=$(STUDY_HOME)/$*f CW_DB=$(STUDY_HOME)/$*f/results/asap7/spiht_enc/base/5_2_route.odb \
+	  CW_MODELS='m5 grt rcx' CW_NAME=$*f_route

@@ -8,6 +8,10 @@ ECO_BASE_VARIANT ?= repair2
 ECO_BASE_DB   ?= $(ECO_BASE_HOME)/results/asap7/spiht_enc/$(ECO_BASE_VARIANT)/6_final.odb
 ECO_BASE_TARGET ?= $(ECO_BASE_VARIANT)-final
 ECO_PATCH     ?= $(ECO_WORK)/patch
+
+# Disturbance limit of the specification, in cells added, removed, resized
+# and moved. The stage stops before any route that would exceed it, and
+# check-eco-cells holds the final count to it.
 ECO_CELL_LIMIT ?= 400
 
 # Repair margins in ps, and rounds of repair on the routed patch
@@ -32,6 +36,10 @@ ECO_SLEW_LIMIT ?= 320
 # Detailed routes of one step, each on the nets around the last one's
 # unreachable pin stripped (DRT-1231, eco_procs.tcl)
 ECO_ROUTE_ATTEMPTS ?= 3
+
+# Reach in um from a changed cell of the unchanged cells' M2 pins whose nets
+# are stripped before each route (derived under The stage in eco/README.md)
+ECO_STRIP_REACH ?= 0.5
 
 # The router's result depends on its thread count, so the stage always runs on this many
 ECO_CORES ?= 8
@@ -97,7 +105,8 @@ eco: eco-patch
 	  ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH_TCL=$(ECO_PATCH)/patch.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
 	  ECO_SETUP_SLACK_GAP=$(ECO_SETUP_SLACK_GAP) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) \
-	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS)
+	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
+	  ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_STRIP_REACH=$(ECO_STRIP_REACH)
 
 # Final database, GDS and timing of the eco variant
 eco-final: eco

@@ -69,6 +69,61 @@ proc place_changed {cells_before} {
   return [llength $changed]
 }
 
+# Count the cells added, removed, resized and moved since the base, and list them
+proc count_disturbance {base_cells listing_file label} {
+  set block [ord::get_db_block]
+  set counts [dict create added 0 removed 0 resized 0 moved 0]
+  set seen [dict create]
+  set listing [open $listing_file w]
+  foreach inst [$block getInsts] {
+    if {[is_filler $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    dict set seen $name 1
+    if {![dict exists $base_cells $name]} {
+      dict incr counts added
+      puts $listing "added $name $master"
+      continue
+    }
+    lassign [dict get $base_cells $name] location base_master
+    if {$base_master ne $master} {
+      dict incr counts resized
+      puts $listing "resized $name $master $base_master"
+    }
+    if {$location ne [$inst getLocation]} {
+      dict incr counts moved
+      puts $listing "moved $name $master"
+    }
+  }
+  dict for {name state} $base_cells {
+    if {![dict exists $seen $name]} {
+      dict incr counts removed
+      puts $listing "removed $name [lindex $state 1]"
+    }
+  }
+  close $listing
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  dict set counts total $total
+  puts "ECO disturbance$label: [dict get $counts added] added, [dict get $counts removed] removed,\
+    [dict get $counts resized] resized, [dict get $counts moved] moved, $total in all,\
+    margin [expr {$::env(ECO_CELL_LIMIT) - $total}]"
+  return $counts
+}
+
+# Stop ahead of the next route when the disturbance exceeds the limit
+# The cells of this count are listed in 8_eco_routeN_cells_list.txt.
+proc check_disturbance {base_cells} {
+  set route [expr {$::route_count + 1}]
+  set counts [count_disturbance $base_cells $::env(RESULTS_DIR)/8_eco_route${route}_cells_list.txt \
+    " before route $route"]
+  if {[dict get $counts total] > $::env(ECO_CELL_LIMIT)} {
+    error "ECO disturbance of [dict get $counts total] cells exceeds ECO_CELL_LIMIT\
+      ($::env(ECO_CELL_LIMIT)), stopped before route $route"
+  }
+}
+
 # Destroy a signal net's wires
 proc strip_net {net} {
   if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
@@ -78,19 +133,29 @@ proc strip_net {net} {
   return 0
 }
 
+# List the cells that are new, resized or moved
+proc changed_cells {cells_before} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[is_filler $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name]
+        ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
 # List the nets whose pins changed or whose cells are new, resized or moved
 proc changed_nets {pins_before cells_before} {
   set block [ord::get_db_block]
   set moved [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[is_filler $inst]} {
-      continue
-    }
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name]
-        ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      dict set moved $name 1
-    }
+  foreach inst [changed_cells $cells_before] {
+    dict set moved [$inst getName] 1
   }
   set nets {}
   foreach net [$block getNets] {
@@ -114,21 +179,131 @@ proc changed_nets {pins_before cells_before} {
   return $nets
 }
 
-# Route the changed nets
+# Name the pins of a standard cell master that have a shape above M1
+proc barred_pins {master} {
+  set names {}
+  if {![$master isCore]} {
+    return $names
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 1} {
+          lappend names [$mterm getName]
+          break
+        }
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# List the signal nets on the M2 pins of unchanged cells within reach of a
+# new, resized or moved cell, leaving out the nets given
+# A base wire can meet such a pin at the far end of its bar from every access
+# point (DRT-1231, see route_in_process). Pins on M1 alone are left out, and
+# so are clock nets, so that the tree keeps the wires it was balanced on.
+proc nets_beside {cells_before skip reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+
+  # Bin the changed cells' boxes, grown by the reach
+  set changed [dict create]
+  set bins [dict create]
+  foreach inst [changed_cells $cells_before] {
+    dict set changed [$inst getName] 1
+    set box [$inst getBBox]
+    set grown [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    lassign $grown x0 y0 x1 y1
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        dict lappend bins $i,$j $grown
+      }
+    }
+  }
+
+  # Test the M2 pins of every unchanged cell that meets a grown box
+  set skipped [dict create]
+  foreach net $skip {
+    dict set skipped [$net getName] 1
+  }
+  set bars [dict create]
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $changed [$inst getName]] || [is_filler $inst]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {![dict exists $bars [$master getName]]} {
+      dict set bars [$master getName] [barred_pins $master]
+    }
+    set pins [dict get $bars [$master getName]]
+    if {$pins eq {}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set near {}
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+      for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+        if {[dict exists $bins $i,$j]} {
+          foreach grown [dict get $bins $i,$j] {
+            lassign $grown x0 y0 x1 y1
+            if {$x0 <= [$box xMax] && $x1 >= [$box xMin] && $y0 <= [$box yMax] && $y1 >= [$box yMin]} {
+              lappend near $grown
+            }
+          }
+        }
+      }
+    }
+    if {$near eq {}} {
+      continue
+    }
+    foreach pin_name $pins {
+      set iterm [$inst findITerm $pin_name]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set name [$net getName]
+      if {[dict exists $skipped $name] || [dict exists $found $name]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach grown $near {
+        lassign $grown x0 y0 x1 y1
+        if {$x0 <= [$pin xMax] && $x1 >= [$pin xMin] && $y0 <= [$pin yMax] && $y1 >= [$pin yMin]} {
+          dict set found $name $net
+          break
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Route the changed nets and the nets beside the changed cells
 # Their wires are stripped, and global route gives them new guides. The other
 # nets keep their wires and guides, and the router leaves a net that has its
 # wires alone unless it breaks a rule beside a new wire. Dropping the other
 # nets' guides does not serve: on a small trial the router then failed to
 # converge (99 violations at the 60th iteration, against 0 at the 4th with
 # every guide kept).
-proc route_nets {nets} {
+proc route_nets {nets cells_before} {
   set count 0
   foreach net $nets {
     strip_net $net
     incr count
   }
+  set beside 0
+  foreach net [nets_beside $cells_before $nets $::env(ECO_STRIP_REACH)] {
+    incr beside [touch_net $net]
+  }
   global_route -end_incremental
-  puts "ECO route: $count nets to route"
+  puts "ECO route: $beside nets of unchanged cells within $::env(ECO_STRIP_REACH) um of a changed cell stripped"
+  puts "ECO route: [expr {$count + $beside}] nets to route"
   route_changed
 }
 

@@ -48,7 +48,8 @@ if {[size_new_cells $patch_cells] > 0} {
 size_new_cells_for_setup $patch_cells
 set placed [place_changed $base_cells]
 puts "ECO patch: $placed cells legalized after sizing"
-route_nets [changed_nets $base_pins $base_cells]
+check_disturbance $base_cells
+route_nets [changed_nets $base_pins $base_cells] $base_cells
 load_extracted 8_eco_patch
 report_stage_timing eco_patch
 report_worst eco_patch
@@ -63,7 +64,8 @@ while {[missed] && $round <= $::env(ECO_REPAIR_ROUNDS)} {
   repair_routed $::env(RESULTS_DIR)/$spef.spef
   set placed [place_changed $round_cells]
   puts "ECO repair $round: $placed cells added or resized"
-  route_nets [changed_nets $round_pins $round_cells]
+  check_disturbance $base_cells
+  route_nets [changed_nets $round_pins $round_cells] $round_cells
   set spef 8_eco_repair$round
   load_extracted $spef
   report_stage_timing eco_repair$round
@@ -74,44 +76,10 @@ report_checks -path_delay max -corner slow -sort_by_slack -digits 1 -fields {fan
 report_checks -path_delay min -corner fast -sort_by_slack -digits 1 -fields {fanout cap}
 
 # Count the cells added, removed, resized and moved since the base
-set counts [dict create added 0 removed 0 resized 0 moved 0]
-set seen [dict create]
-set listing [open $::env(RESULTS_DIR)/8_eco_cells_list.txt w]
-foreach inst [$block getInsts] {
-  if {[is_filler $inst]} {
-    continue
-  }
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  dict set seen $name 1
-  if {![dict exists $base_cells $name]} {
-    dict incr counts added
-    puts $listing "added $name $master"
-    continue
-  }
-  lassign [dict get $base_cells $name] location base_master
-  if {$base_master ne $master} {
-    dict incr counts resized
-    puts $listing "resized $name $master $base_master"
-  }
-  if {$location ne [$inst getLocation]} {
-    dict incr counts moved
-    puts $listing "moved $name $master"
-  }
-}
-dict for {name state} $base_cells {
-  if {![dict exists $seen $name]} {
-    dict incr counts removed
-    puts $listing "removed $name [lindex $state 1]"
-  }
-}
-close $listing
-set total [tcl::mathop::+ {*}[dict values $counts]]
-puts "ECO disturbance: [dict get $counts added] added, [dict get $counts removed] removed,\
-  [dict get $counts resized] resized, [dict get $counts moved] moved, $total in all "
+set counts [count_disturbance $base_cells $::env(RESULTS_DIR)/8_eco_cells_list.txt ""]
 set report [open $::env(RESULTS_DIR)/8_eco_cells.txt w]
 puts $report "added [dict get $counts added]\nremoved [dict get $counts removed]"
-puts $report "resized [dict get $counts resized]\nmoved [dict get $counts moved]\ntotal $total"
+puts $report "resized [dict get $counts resized]\nmoved [dict get $counts moved]\ntotal [dict get $counts total]"
 close $report
 
 # Fill the rows again and save as the eco variant's routed database

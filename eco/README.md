@@ -195,6 +195,33 @@ every new cell whose nets are slower than 320 ps less the slew margin
 family until they are not, since a new cell counts once whatever its size
 and a slew buffer counts as another cell.
 
+Before every detailed route, the stage also strips the nets on the M2 pins
+of the unchanged cells beside the change and gives them new guides, so that
+no base wire is left on such a pin's bar. These are the pins that have a
+shape above M1 in their cell's LEF. In the base they are the SE, D and SI
+pins of `SDFHx1` (M2 bars of 1.018, 0.152 and 0.123 um), the CLK pins of the
+clock gates and the A and B pins of one `XNOR2x1`. A pin is taken when its
+box lies within `ECO_STRIP_REACH` (0.5 um) of a cell that was added, resized
+or moved since the last route, and its whole net is routed again. The SE
+bar ends 0.12 um inside one edge of the flop and 0.21 um inside the other,
+and a changed cell keeps one free site (0.054 um) on each side, so 0.5 um
+takes the SE bars of the flops that abut a changed cell in its row and of
+the flops in the rows just above and below it (0.27 um rows). Because a
+scan enable net reaches many flops, this also clears pins far from the
+change. On run 17's routed base (`base/6_final.odb`, before the repair
+passes), `tag2_header[0]` lies 3.9 um from the nearest new cell, but its SE
+net (`net6152`, 66 flops) has another SE pin 0.03 um from one, so that net
+is stripped. The patch route there strips 494 nets this way, where the 2 um
+of the recovery would take about 2,800. Clock nets are left out, so that the
+tree keeps the wires it was balanced on. The stage prints the count before
+each route:
+
+```
+ECO route: 494 nets of unchanged cells within 0.5 um of a changed cell stripped
+```
+
+The recovery from DRT-1231 stays in place for any pin that these nets miss.
+
 A repair round runs while setup is under `ECO_SETUP_MARGIN` less
 `ECO_SETUP_SLACK_GAP` (30 less 10 ps), or hold or slew misses, in up to
 `ECO_REPAIR_ROUNDS` rounds (3). It repairs slew, hold (margin
@@ -205,11 +232,24 @@ the SPEF again, since the resizer estimates the nets of a resized cell from
 placement, which put the decoders' long nets at a fraction of their load.
 It neither removes base buffers nor clones gates, since each removed or
 added cell counts. The setup margin lies below the base's own worst slack in
-the flow's timing (+33.7 ps), so that the base's paths are left alone. The
-stage counts the cells added, removed, resized and moved since the base in
-`8_eco_cells.txt` (a cell that is both resized and moved counts twice),
-fills the rows and writes the eco variant's routed database. `make -C flow
-check-eco-cells` holds the count to `ECO_CELL_LIMIT`, and
+the flow's timing (+33.7 ps), so that the base's paths are left alone.
+
+The disturbance is the number of cells added, removed, resized and moved
+since the base, and a cell that is both resized and moved counts twice. The
+stage counts it after the placement that comes before each detailed route,
+the patch's and each round's, prints it with its margin to `ECO_CELL_LIMIT`
+and lists the cells in `8_eco_routeN_cells_list.txt`:
+
+```
+ECO disturbance before route 1: 322 added, 0 removed, 0 resized, 0 moved, 322 in all, margin 78
+```
+
+When the count exceeds the limit, the stage stops with an error before that
+route starts, so that no route of about 45 minutes is spent on a database
+that `check-eco-cells` would reject. At the end the stage writes the count to
+`8_eco_cells.txt` and the cells to `8_eco_cells_list.txt`, prints it with its
+margin, fills the rows and writes the eco variant's routed database. `make -C
+flow check-eco-cells` holds the final count to the same `ECO_CELL_LIMIT`, and
 `check-eco-cells-selftest` shows it failing on
 `tests/cases/eco_cells_over.txt` (409 cells).
 
