@@ -221,6 +221,9 @@ ECO route: 494 nets of unchanged cells within 0.5 um of a changed cell stripped
 ```
 
 The recovery from DRT-1231 stays in place for any pin that these nets miss.
+The stripping has been run only up to the first route's start (run 17's
+base), so whether the first route now finishes without DRT-1231, and what
+the extra nets cost it, is not yet known.
 
 A repair round runs while setup is under `ECO_SETUP_MARGIN` less
 `ECO_SETUP_SLACK_GAP` (30 less 10 ps), or hold or slew misses, in up to
