@@ -34,6 +34,18 @@ gave SIGNOFF PASS (30 passed), with setup +13.2 ps at SS, hold +1.0 ps at
 FF and a disturbance of 400 cells, the limit itself. These clean-clone
 databases are not the release's.
 
+Changes on main since release 1.0
+---------------------------------
+
+The flow on main is being prepared for a release 1.1 whose clock tree meets
+the specification's budgets (Clock tree). It replaces the detailed
+placement's mirroring with a pass that repeats, builds run 10's a2 tree,
+routes the clock nets before the signals, trims aclk against clk at the port
+registers, and counts the ECO's disturbance before every route. None of it
+has been built and signed off from start to end yet, so release 1.0 stands
+as above and is rebuilt from its commits. Run 17 (``r17_clock_route.rst``)
+gives the study behind these changes.
+
 Targets
 =======
 

@@ -48,6 +48,13 @@ Run  Commit      Lanes  Stage         Cells   WNS (ps)  TNS      Hold (ps)  Over
 16   518d8bd     14     repair 2      42,930  +13.6     0        +23.2      0         0       \-
 16   65b5a53     14     ECO patch     \-      -137.9    -2533.4  +7.5       \-        0       \-
 16   65b5a53     14     ECO round 1   400     +13.2     0        +9.3       \-        0       \-
+17   1bce57d     14     clock tree    \-      +4.9      0        +14.4      \-        \-      \-
+17   1bce57d     14     global route  \-      -1.3      -1.3     +11.4      0         \-      \-
+17   1bce57d     14     final         \-      +33.1     0        -1.4       0         0       \-
+17   1bce57d     14     repair 1      54,118  +33.7     0        -9.3       0         0       \-
+17   e600b26     14     tree a2       \-      -3.6      -3.6     +13.2      \-        \-      \-
+17   e600b26     14     a2 route      \-      -37.2     -37.2    +11.0      0         \-      \-
+17   e600b26     14     a2f route     \-      -22.3     -22.3    +28.0      0         \-      \-
 ===  ==========  =====  ============  ======  ========  =======  =========  ========  ======  ==========
 
 Cells are all cells of the synthesized netlist, SRAMs and clock gates
@@ -126,11 +133,20 @@ its rows are the flow's ``eco_patch`` line and, for round 1, sign-off's
 setup and hold at SS on the final database with the disturbance count
 (``r16_eco.rst``).
 
+Run 17 rebuilt the base from an empty build folder (flow of commit
+``1bce57d``) and stopped after the first repair pass; its rows are the
+flow's figures, equal to run 9's, and the repair row's cells are the count
+of ``cell_census.py`` without fill, decap and taps. The study rows rebuilt
+run 10's a2 tree on that placement (``tree a2``), global-routed it as the
+flow does (``a2 route``) and with its clock nets routed first (``a2f
+route``); these two rows are the flow's ``grt`` line, with propagated clocks
+on the global route estimate (``r17_clock_route.rst``).
+
 Records: ``r01_first_place.rst``, ``r02_sizing.rst``, ``r03_place.rst``,
 ``r04_cts_grt.rst``, ``r06_route.rst``, ``r07_signoff.rst``,
 ``r08_m7_tracks.rst``, ``r09_closure.rst``, ``r10_clock_tree.rst``,
 ``r11_eco.rst``, ``r12_eco.rst``, ``r13_eco.rst``, ``r14_clean.rst``,
-``r15_clean.rst``, ``r16_eco.rst``.
+``r15_clean.rst``, ``r16_eco.rst``, ``r17_clock_route.rst``.
 
 ``signoff.csv`` holds the main figures of run 9's whole sign-off run, written
 by ``signoff run signoff/spiht_enc.toml --record``; the sign-off check

@@ -57,6 +57,16 @@ commit `518d8bd`): **SIGNOFF PASS** (29 passed), with run 14's figures
 (setup +13.6 ps at SS, hold +5.4 ps at FF), and every own check passing but
 `check-clock` (`runs/r16_eco.rst`).
 
+Run 17 rebuilt the base from an empty build folder on a new machine (flow
+of commit `1bce57d`) up to its first repair pass, with run 9's figures at
+every stage it ran, and measured where the routed clock tree departs from
+the estimate that built it (`runs/r17_clock_route.rst`). Since then the flow
+on main differs from release 1.0's in the detailed placement's mirroring,
+the clock tree, the routing of the clock nets ahead of the signals, the
+repair's aclk trim and the ECO stage's checks before each route. It has not
+been run from start to end, so no figure in the table below comes from it.
+Release 1.0 is rebuilt from its own commits (`doc/release_notes.rst`).
+
 The ECO revision `spiht_enc_eco` is signed off. Run 13's ECO stage (commit
 `168a4f4`) patched and routed run 11's database with a disturbance of 393
 cells (limit 400), and `signoff run signoff/spiht_enc_eco.toml --record` on
@@ -114,33 +124,48 @@ revisions (`doc/release_notes.rst`).
 ### Open items
 
 - The clock tree misses the specification's budgets on the extracted
-  database: register skew 230 ps at SS against 120, from the concatenator's
-  record emit leaf (9 registers at 551 to 594 ps, where the 95th percentile
-  is 458 ps) and a few slow leaves, and the SRAM clock pins up to 90 ps from
-  the register mean against 75. The next tree build should balance the small
-  gated leaves against the register tree and feed the SRAM buffers closer to
-  their leaves. Run 14's rebuild reads 208.8 ps at SS and 136.4 ps at FF,
-  with the SRAM pins within 54.3 ps.
+  database: register skew 230 ps at SS against 120, and the SRAM clock pins
+  up to 90 ps from the register mean against 75 (run 9). Run 17 found the
+  cause (`runs/r17_clock_route.rst`): routed among the signals, the tree's
+  nets that cross the plane-buffer SRAM columns detour by up to 60 um, which
+  the M5 estimate that builds the tree cannot see. Routed alone, the same
+  tree stays within 20 ps of its estimate. The global route estimate tracks
+  the extracted skew within 17 ps at SS and 1 ps at FF. The flow on main now
+  builds run 10's a2 tree (memory branch feed, gated-branch balance, lockup
+  latch in its leaf) and routes the clock nets before the signals
+  (`flow/scripts/clock_first.tcl`). A study of that combination on run 17's
+  placement is in the run record. The block has not yet been rebuilt and
+  signed off with it, so the release and the figures above stay run 9's.
 - clk and aclk differ by 22.1 ps at SS at the port registers (limit 20).
-  The repair's trim balances the all-register means, which it brought to
-  -2.9 ps; it should balance the port-register means instead.
+  The repair stage on main now trims the aclk chain against the
+  port-register means, as the check measures them. It has not yet run.
 - The ECO stage runs each detailed route in an OpenROAD process of its own
   and, when the router stops with DRT-1231, starts the next attempt from
   the stage's own database with the nets around the pin stripped (commit
-  `00d9d09`). On run 15's base its first patch route met DRT-1231 on the
-  scan enable of `u_stream_concat.tag2_header[0]`, as in runs 14 and 15, and
-  the second attempt routed clean (run 16). The stage recovers from the
-  fault but does not avoid it, and each failed attempt costs a whole route
-  (47 minutes in run 16). The base's repair stage still retries a route in
-  its own session; it met no DRT-1231 in runs 9, 14 and 15.
+  `00d9d09`, run 16). The stage on main also strips, before each route, the
+  nets on the M2-barred pins of unchanged cells within 0.5 um of a changed
+  cell, to remove the cause. That step has run only up to the first route
+  on run 17's base (494 nets), so whether the first route now finishes is
+  not known. The base's repair stage still retries a route in its own
+  session; it met no DRT-1231 in runs 9, 14, 15 and 17.
 - On run 15's base the ECO disturbance is 400, the specification's limit
-  itself (393 on run 11's base); the stage does not bound its own repair by
-  the limit, so a base that needs more repair would exceed it. The ECO's
-  hold at FF is +1.0 ps on that base. The release's ECO database (run 13)
-  came from the stage as it was before commit `00d9d09`, which was not rerun
-  on run 11's base (`runs/r16_eco.rst`).
-- The detailed placement's mirroring step does not repeat every time on the
-  same input (run 14), so a rebuild gives a database of its own.
+  itself (393 on run 11's base). The stage on main counts the disturbance
+  before every route and stops above the limit, with the margin printed
+  (seen to stop on a limit of 50 on run 17's base), but it does not yet
+  shape its repair to stay under it. The ECO's hold at FF is +1.0 ps on run
+  15's base. The release's ECO database (run 13) came from the stage as it
+  was before commit `00d9d09`, which was not rerun on run 11's base
+  (`runs/r16_eco.rst`).
+- The detailed placement's mirroring step did not repeat every time on the
+  same input (run 14), because OpenROAD visits nets of equal HPWL in
+  heap-address order. The placement stage on main replaces it with the same
+  pass with ties broken by net id (`flow/scripts/mirror_stable.tcl`), which
+  gave one database in every trial (run 17). Two whole builds of one commit
+  have not yet been compared.
+- The tree stage's log reports 1,292 hold buffers where its database holds
+  5,487 hold cells: the installed resizer sets its counter to zero whenever
+  it backs out a buffer (run 17). Hold cells are counted from the databases
+  in the run records.
 - The repair stage times the nets that it creates without parasitics, so a
   second pass was needed to close hold. Extracting the changed nets within the
   stage would make one pass enough.
