@@ -199,6 +199,24 @@ The clock route took 28 minutes (pin access for the whole block, then four
 iterations to a clean route), so the global route stage took 42 minutes
 against run 17's 18, with a peak of 17.7 GB.
 
+The detailed route of that database (``cts-study-first-route-a2``, 6
+threads, 105 minutes, 0 violations) was extracted by the flow's extraction,
+and ``make check-clock`` on it with that SPEF reads, before any repair
+stage::
+
+    corner slow: register skew 70.1 ps, budget 120 ps: pass
+    corner slow: mean insertion 432.9 ps, budget 450 ps: pass
+    corner slow: memory offset 22.4 ps, budget 75 ps: pass
+    corner fast: register skew 45.8 ps, budget 90 ps: pass
+    corner fast: mean insertion 268.5 ps, budget 300 ps: pass
+    corner fast: memory offset 19.5 ps, budget 75 ps: pass
+    FAIL: corner slow: clk and aclk port-register means -24.3 ps apart, limit 20 ps
+
+So a2 with its clock routed first meets every tree budget on extraction,
+the first attempt with an extracted figure that does. The balance misses,
+as before the repair stage's trim, which on main now works on the
+port-register means and did not run here.
+
 The hold cells follow the tree. a2's tree stage needs 3,951 hold cells
 (5,390 HB4xp67 and 97 BUFx2 make run 9's 5,487), and after the global route
 repair a2 holds 5,180 and a2f 6,009, against run 9's 6,400. The clock-first
@@ -234,7 +252,8 @@ Not checked
 
 The second repair pass of run 17 was not run, and neither was sign-off, so
 run 17 gives no database for release. The a2 tree with its clock routed
-first has not been through the repair stage or sign-off, and the main flow
+first has not been through the repair stage or sign-off, and its extracted
+figures are the flow's extraction, not sign-off's, and the main flow
 that now builds it (a2's steps in ``cts_repair.tcl``, ``clock_first.tcl``,
 the port-register trim in ``repair_routed.tcl``) has not run from start to
 end. The global route estimate was compared with the flow's extraction

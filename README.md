@@ -133,8 +133,10 @@ revisions (`doc/release_notes.rst`).
   the extracted skew within 17 ps at SS and 1 ps at FF. The flow on main now
   builds run 10's a2 tree (memory branch feed, gated-branch balance, lockup
   latch in its leaf) and routes the clock nets before the signals
-  (`flow/scripts/clock_first.tcl`). A study of that combination on run 17's
-  placement is in the run record. The block has not yet been rebuilt and
+  (`flow/scripts/clock_first.tcl`). On run 17's placement that combination,
+  routed and extracted by the flow, passes `make check-clock`'s tree budgets
+  (skew 70.1 ps at SS and 45.8 ps at FF, SRAM offset 22.4 ps) and misses only
+  the balance (-24.3 ps, before the repair's trim). The block has not yet been rebuilt and
   signed off with it, so the release and the figures above stay run 9's.
 - clk and aclk differ by 22.1 ps at SS at the port registers (limit 20).
   The repair stage on main now trims the aclk chain against the
