@@ -81,8 +81,7 @@ report: place
 cts: place
 	$(call config_until,Routing,cts)
 	@$(STAGE) cts $(STAMPS)/cts $(RESULTS)/4_cts.odb \
-	  $(STAMPS)/place $(STAMPS)/cts.config $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl \
-	  $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/scan_reorder.tcl \
+	  $(STAMPS)/place $(STAMPS)/cts.config $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_repair.tcl $(SCRIPTS)/scan_reorder.tcl \
 	  $(SCRIPTS)/shift_hold.tcl $(SCRIPTS)/stage_timing.tcl $(SDC) -- \
 	  $(MAKE) -f $(FLOW_DIR)/Makefile cts-steps
 
@@ -95,7 +94,7 @@ grt: cts
 	$(call config_until,Detailed route,grt)
 	@$(STAGE) grt $(STAMPS)/grt $(RESULTS)/5_1_grt.odb \
 	  $(STAMPS)/cts $(STAMPS)/grt.config $(SCRIPTS)/route_layers.tcl \
-	  $(SCRIPTS)/clock_first.tcl $(SCRIPTS)/route_report.tcl -- \
+	  $(SCRIPTS)/route_report.tcl -- \
 	  $(ORFS) do-5_1_grt
 
 # Detailed route
@@ -125,7 +124,7 @@ REPAIR_RESULTS := $(WORK_HOME)/results/asap7/spiht_enc/repair
 
 repair: final
 	@$(STAGE) repair $(STAMPS)/repair $(REPAIR_RESULTS)/5_route.odb \
-	  $(STAMPS)/final $(FLOW_DIR)/config.mk $(SCRIPTS)/repair_routed.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/route_layers.tcl \
+	  $(STAMPS)/final $(FLOW_DIR)/config.mk $(SCRIPTS)/repair_routed.tcl $(SCRIPTS)/route_layers.tcl \
 	  $(SCRIPTS)/stage_timing.tcl $(SDC) -- \
 	  $(ORFS) run RUN_SCRIPT=$(SCRIPTS)/repair_routed.tcl RUN_LOG_NAME_STEM=7_repair \
 	  REPAIR_RESULTS_DIR=$(REPAIR_RESULTS)
@@ -142,7 +141,7 @@ REPAIR2_RESULTS := $(WORK_HOME)/results/asap7/spiht_enc/repair2
 
 repair2: repair-final
 	@$(STAGE) repair2 $(STAMPS)/repair2 $(REPAIR2_RESULTS)/5_route.odb \
-	  $(STAMPS)/repair-final $(FLOW_DIR)/config.mk $(SCRIPTS)/repair_routed.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/route_layers.tcl \
+	  $(STAMPS)/repair-final $(FLOW_DIR)/config.mk $(SCRIPTS)/repair_routed.tcl $(SCRIPTS)/route_layers.tcl \
 	  $(SCRIPTS)/stage_timing.tcl $(SDC) -- \
 	  $(ORFS) run FLOW_VARIANT=repair RUN_SCRIPT=$(SCRIPTS)/repair_routed.tcl RUN_LOG_NAME_STEM=7_repair2 \
 	  REPAIR_RESULTS_DIR=$(REPAIR2_RESULTS)

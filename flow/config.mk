@@ -118,10 +118,6 @@ export HOLD_SLACK_MARGIN = 10
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 
-# Balance the gated branches in steps of about one BUFx12 delay at SS
-export CLOCK_BALANCE_STEP = 26
-export CLOCK_BALANCE_ROUNDS = 3
-
 # Routing
 # Signals stop at M6, so global route keeps more of each layer than the
 # platform's 0.25 reserve, which left a few gcells one track over.
@@ -129,9 +125,7 @@ export SIGNAL_TOP_LAYER = M6
 export CLOCK_BOTTOM_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.15
 
-# Route the clock nets alone before the global route of the signals, which
-# then takes their wires as they stand.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/clock_first.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_report.tcl
 
 # Skip antenna repair

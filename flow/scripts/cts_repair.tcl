@@ -1,7 +1,6 @@
-# Memory clocks, branch balance and timing repair after the tree
+# Memory clocks and timing repair after the tree
 
 source $::env(FLOW_DIR)/scripts/stage_timing.tcl
-source $::env(FLOW_DIR)/scripts/clock_balance.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -16,12 +15,12 @@ dict for {register clock_pin} $::memory_registers {
 }
 puts "Register tree leaf buffers: [dict size $leaves]"
 
-# Give each memory a branch of its own beside the nearest leaf's parent
-# Memory buffers fed from the net that drives the nearest leaf buffer loaded
-# that net with wires of up to 103 um, and every leaf on it came late with
-# the memories. A buffer beside the leaf's parent takes the parent's input,
-# and a second one beside the clock pin drives the memory, so the memory sees
-# the same two stages as the registers and the parent's net is left as built.
+# Give each memory its own buffer beside its clock pin, beside the nearest leaf
+# Several memories hung straight on one shared leaf net slewed to over
+# 700 ps. Fed from a leaf's output, the memories came 25 to 130 ps after the
+# registers' mean. Fed from the net that drives the nearest leaf buffer, the
+# memory buffer stands in for that leaf buffer, and the memory is clocked
+# with that leaf's registers.
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set offset [expr {3 * $dbu}]
 set index 0
@@ -39,62 +38,40 @@ foreach entry $::memory_clocks {
       set nearest_distance $distance
     }
   }
-  set parent [clock_net_driver [[$nearest findITerm A] getNet]]
-  set feed [[$parent findITerm A] getNet]
+  set feed [[$nearest findITerm A] getNet]
 
-  # Place the branch buffer on the parent
-  lassign [$parent getLocation] parent_x parent_y
-  set branch [odb::dbInst_create $block $buffer_master clkbuf_memory_branch_$index]
-  set branch_net [odb::dbNet_create $block clknet_memory_branch_$index]
-  $branch_net setSigType CLOCK
-  [$branch findITerm A] connect $feed
-  [$branch findITerm Y] connect $branch_net
-  $branch setLocation $parent_x $parent_y
-  $branch setPlacementStatus PLACED
-
-  # Place the pin buffer outside the pin edge
+  # Place the buffer outside the pin edge
   set x [expr {[$memory getOrient] eq "MY" ? [[$memory getBBox] xMax] + $offset \
     : [[$memory getBBox] xMin] - $offset - [$buffer_master getWidth]}]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
   set net [odb::dbNet_create $block clknet_memory_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $branch_net
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   [$memory findITerm $memory_pin] connect $net
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "Memory %s clocked by %s from %s, parent %s %.1f um away" \
-    $memory_name [$buffer getName] [$feed getName] [$parent getName] \
-    [expr {double(abs($parent_x - $pin_x) + abs($parent_y - $pin_y)) / $dbu}]]
+  puts [format "Memory %s clocked by %s from %s, %.1f um from its leaf buffer" \
+    $memory_name [$buffer getName] [$feed getName] [expr {double($nearest_distance) / $dbu}]]
   incr index
 }
 
-# Time the built tree
+# Measure the clocks' mean register arrival at the slow corner
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Balance the subtrees, the gated branches and the leaves
-# The lockup latch moves first, so that its own leaf is measured where it
-# will stay. The reorder below places it again, so it moves once more there.
-move_lockup_latches
-skip_late_subtrees clk slow $::env(CLOCK_BALANCE_STEP)
-balance_clock_branches clk slow $::env(CLOCK_BALANCE_STEP) $::env(CLOCK_BALANCE_ROUNDS)
-
-# Measure each clock's mean arrival at its port registers at SS
-# The clocks' balance is judged by the means at the port registers, which
-# sat about 20 ps before clk's mean over all registers in run 9.
-set port_registers [find_port_registers]
 set arrivals {}
 foreach clock [all_clocks] {
-  dict set arrivals [get_name $clock] [port_register_mean [get_name $clock] slow $port_registers]
+  dict set arrivals [get_name $clock] [mean_clock_arrival [get_name $clock] slow]
 }
-puts "Port-register mean arrivals at SS before the delay chains: $arrivals"
+puts "Mean clock arrivals at SS before balancing: $arrivals"
 
 # Delay each early clock at its port to the latest mean
-# The chain is added at the port in three rounds, each sized by the delay
-# measured so far.
-proc delay_clock_root {clock port location count registers} {
+# clk and aclk are timed as one synchronous pair, but the tree builder
+# balances each clock alone, so the small AXI tree comes out far ahead of the
+# core tree. The chain is added at the port in three rounds, each sized by
+# the delay measured so far, since each measurement times the whole design.
+proc delay_clock_root {clock port location count} {
   for {set index 0} {$index < $count} {incr index} {
     set name [llength [get_cells -quiet clkbuf_${clock}_delay_*]]
     insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] \
@@ -102,7 +79,7 @@ proc delay_clock_root {clock port location count registers} {
       -buffer_name clkbuf_${clock}_delay_$name -net_name clknet_${clock}_delay_$name
   }
   estimate_parasitics -placement
-  return [port_register_mean $clock slow $registers]
+  return [mean_clock_arrival $clock slow]
 }
 
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -116,33 +93,36 @@ dict for {clock arrival} $arrivals {
     [expr {[$pin_box yMax] / double($dbu) + 2.0}]]
   set start $arrival
   set total 1
-  set arrival [delay_clock_root $clock $port $location 1 $port_registers]
+  set arrival [delay_clock_root $clock $port $location 1]
   foreach share {0.8 1.0} {
     set step [expr {($arrival - $start) / $total}]
     set count [expr {int(round($share * ($latest - $arrival) / $step))}]
     if {$count > 0} {
-      set arrival [delay_clock_root $clock $port $location $count $port_registers]
+      set arrival [delay_clock_root $clock $port $location $count]
       incr total $count
     }
   }
-  puts [format "Clock %s: port-register mean %.1f ps at SS, against %.1f, with %d delay buffers" \
+  puts [format "Clock %s: mean arrival %.1f ps at SS, against %.1f, with %d delay buffers" \
     $clock $arrival $latest $total]
 }
 
 # Reorder the scan chains by leaf clock net
 source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
 
-# Move the lockup latch back into its clock leaf
-move_lockup_latches
-
-# Legalize the memory, balance and delay buffers and the lockup latch
+# Legalize the memory and delay buffers and the lockup latch
 detailed_placement
 
-# Read the repair constraints on the built tree
+# Read the constraints again on the built tree
+# The port budgets count from the registers' mean clock arrival, which only
+# the propagated tree gives.
 set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC)
 
 # Buffer the scan enable and the restitched chain links
+# Both modes hold scan_en constant, so the port buffers and the repair at
+# placement skipped its net, which reaches every scan flop and clock gate.
+# The case is lifted while the net gets a port buffer and a tree, and the
+# constraints are read again after.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 set port [$block findBTerm scan_en]
@@ -161,6 +141,8 @@ report_stage_timing cts_built
 repair_timing_helper -setup
 
 # Repair hold with the delay cells freed
+# The platform bars every *xp* cell, the HB delay cells among them, and with
+# plain buffers alone the repair stopped at 10,800 buffers (RSZ-0060).
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing_helper -hold -max_buffer_percent 30
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]

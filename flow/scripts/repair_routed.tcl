@@ -22,17 +22,12 @@ set db [ord::get_db]
 # Balance aclk against clk on the extracted wires
 # The aclk delay chain is sized on estimated wires at the clock tree and
 # comes out late once routed. Each chain buffer swapped from LVT to SLVT
-# takes a few ps off aclk without moving a pin, so no wire changes. The
-# clocks are compared at their port registers, whose clk mean sat about
-# 20 ps before the all-register mean in run 9.
-source $::env(FLOW_DIR)/scripts/clock_balance.tcl
-set port_registers [find_port_registers]
+# takes a few ps off aclk without moving a pin, so no wire changes.
 proc clock_imbalance {} {
   set worst 0.0
   set figures {}
   foreach corner {slow fast} {
-    set difference [expr {[port_register_mean clk $corner $::port_registers] \
-      - [port_register_mean aclk $corner $::port_registers]}]
+    set difference [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival aclk $corner]}]
     lappend figures [format "%s %.1f ps" $corner $difference]
     set worst [expr {max($worst, abs($difference))}]
   }
