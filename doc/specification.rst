@@ -473,8 +473,9 @@ to 1.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``fed5e55``, the last change to ``rtl/``. Later
-changes to the design are made as ECOs on the routed database.
+The RTL is frozen at commit ``fed5e55``, the last change to its logic; later
+commits change only comments in ``rtl/``. Later changes to the design are made
+as ECOs on the routed database.
 
 The outline was derived from the frozen scan netlist at 46% utilization
 (standard cells and macros over core area) and 3:2 width to height. In run 6

@@ -240,9 +240,9 @@ module stream_concat #(
       plane <= record_top;
     end
 
-    // The truncation field is a real register loaded with 0, kept through
-    // synthesis, so that the ECO can load a live plane into it without
-    // touching the header path.
+    // The truncation field is loaded with 0, so synthesis folds its flops
+    // and the header reads a constant. The ECO revision loads the live plane
+    // here, which adds these flops and the header gates that read them.
     always_ff @(posedge done_clk) begin
       truncation <= 4'd0;
       bits <= seg_bits;
