@@ -22,10 +22,10 @@ R2     high      out_ready low for 2,000 cycles on all-zero  two segment records
                  data: many segments fit in the buffers,     a segment only with a free record, so the
                  but a third finished segment has no record  input stalls; the integration notes say
                                                              that the framer may wait
-R3     medium    ECO revision: a constant header field is    each record holds the truncation field in   the 8 registers stand in the synthesized
-                 folded away, and a plane recorded at the    a real 4-bit register loaded with 0         netlist (``keep_flops.v``); bench case
-                 end of one segment is lost when the header                                              ``eco_waiting`` in the ECO revision
-                 goes out later
+R3     medium    ECO revision: a constant header field is    the ECO gives each record a 4-bit           bench case ``eco_waiting`` in the ECO
+                 folded away, and a plane recorded at the    truncation register loaded from the live    revision
+                 end of one segment is lost when the header  plane; in the base the field is 0 and
+                 goes out later                              synthesis folds it
 R4     medium    aresetn alone with a plain synchronizer:    the synchronized reset gates every          bench runs reset_core and reset_bus, with
                  ready outputs stay high for three edges     handshake output after its port flop; a     an access in the first cycle after each
                  and the B response is lost                  transfer pending at reset is dropped        reset

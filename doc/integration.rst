@@ -172,15 +172,18 @@ where hold is at least +0.4 ps. Within 10 ps of each other, hold stays at
 +1.6 ps or more. A slower ``clk`` than ``aclk`` costs nothing.
 
 Run 13's rows are the ECO revision's, whose ``aclk`` figures equal run 9's.
-Its four new flops join the base's leaves, and its 11,229 flip-flops on
-``clk`` include them.
+Its 12 new flops, the live truncation plane's 4 and the 8 record fields,
+join the base's leaves: the ECO database holds 11,352 scan flops (run 13,
+``make check-scan``) and the base's 11,340.
 
 Resets
 ======
 
 ``rst_n`` and ``aresetn`` are asynchronous, active low. Each passes a
 two-flop synchronizer in its own domain, and both assertion and release take
-effect at the second rising edge of that domain's clock. Hold a reset low for
+effect at the second rising edge of that domain's clock. Counting the first
+rising edge after the pin changes as edge 1, a transfer at edge 2 still
+completes when a reset asserts, and the handshake outputs read 0 after it. Hold a reset low for
 at least three cycles of its clock. Either reset can be used alone while the
 other domain runs. The specification describes what each one drops.
 
@@ -258,9 +261,10 @@ data has not been derived.
 In the ECO revision, ``out_ready`` may also stay low for any length of time,
 but a full plane buffer no longer stalls the input. While a segment waits for
 the output, the segment coded behind it is truncated if the two segments' words
-in one lane reach 249, and ``in_ready`` falls only once both bank pairs hold
-segments that wait. The bench figures above are the base revision's. The
-specification gives the rule under ECO revision (Flow control).
+in one lane reach 249 before the flush of its slot 508, and ``in_ready`` falls
+only once both bank pairs are busy. The bench figures above are the base
+revision's. The specification gives the rule under ECO revision (Flow
+control).
 
 Timing at the chip
 ==================
@@ -364,8 +368,8 @@ must be equal, and you can place either revision in the same spot.
 
 You see two differences at the pins, which the interface description gives
 under ECO revision. ``in_ready`` never falls for a full plane buffer, and a
-segment in which a buffer filled is sent truncated, with the truncation plane
-in bits 7 to 4 of header word 0.
+segment in which a buffer filled before the flush of slot 508 is sent
+truncated, with the truncation plane in bits 7 to 4 of header word 0.
 
 The timing differs too. The ECO ties off the buffer-full stall in the logic
 behind ``in_ready``, adds the live truncation plane, gates every lane's buffer

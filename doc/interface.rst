@@ -60,17 +60,19 @@ A word is taken in every cycle where ``in_valid`` and ``in_ready`` are both
 high. The source may change ``in_data`` or lower ``in_valid`` while
 ``in_ready`` is low, and nothing is taken then. Words form segments of 512 in
 the order given in the specification, counted from reset. ``in_ready`` falls
-when both bank pairs hold segments that wait for the sequencer and while the
-``clk`` domain is in reset. In the base revision it also falls when a plane
-buffer is full.
+when both bank pairs are busy and rises after the sequencer releases one, in
+unit 62 of the segment in it. It is also low while the ``clk`` domain is in
+reset, and in the base revision it also falls when a plane buffer is full.
+``in_ready`` is registered, so up to 2 words more are taken after the writer
+stops, and they are kept.
 
 Output link
 -----------
 
-Once ``out_valid`` is high, ``out_data`` and ``out_last`` hold until a cycle
-where ``out_ready`` is high. The framer may hold ``out_ready`` low for any
-time. The block then stops the input as the specification describes, and loses
-no data. Each segment is a header and its planes, and ``out_last`` marks its
+Once ``out_valid`` is high, it, ``out_data`` and ``out_last`` hold until a
+cycle where ``out_ready`` is high, unless ``rst_n`` asserts. The framer may
+hold ``out_ready`` low for any time. The block then stops the input as the
+specification describes, and loses no data. Each segment is a header and its planes, and ``out_last`` marks its
 final word.
 
 Registers
@@ -99,15 +101,18 @@ A write to a read-only register is ignored with an OKAY response. A read or
 write at any other offset returns SLVERR, and a read there returns 0.
 
 A segment counts as received when its last word is taken, and as sent when
-its last word leaves on the output link.
+its last word leaves on the output link. A ``STATUS`` read counts every segment
+received or sent 2 or more ``clk`` cycles before the edge at which its read
+address is taken, and no later one.
 
 Transfers
 ---------
 
 The slave registers every request input before decoding it, so while idle it
 offers ``axi_awready``, ``axi_wready`` and ``axi_arready`` at most every other
-cycle. The B response is valid 2 cycles after a write completes, and the R
-response 2 cycles after the read address is taken. The slave takes one write
+cycle. The B response can be taken at the second rising ``aclk`` edge after
+the edge at which the write completes, and the R response at the second after
+the edge at which the read address is taken. The slave takes one write
 and one read at a time. A write completes once both
 its address and its data have been taken, in either order or together.
 ``axi_awready`` and ``axi_wready`` stay low from then until the B response has
@@ -120,23 +125,26 @@ Requests that meet
 =========================================  =================================================================
 Case                                       Outcome
 =========================================  =================================================================
-Read and write of one register complete    the read returns the value from before the write
-in the same cycle
+A read whose address is taken at the edge  the read returns the value from before the write
+at which a write of the same register
+completes
 AW and W arrive in different cycles        the first is held, and the write takes place when the other
                                            arrives
 ``BUDGET`` written while a segment is      the segment keeps the budget its header was formed with; the new
 sent                                       value applies from the next header formed after the write
 ``BUDGET`` written while a segment is      the segment takes the value that ``BUDGET`` holds when its header
 coded                                      starts, after its last group is packed and the previous segment's
-                                           last word has been read
+                                           last word has been read; at the ports, a write that completes
+                                           before the segment's last input word is taken applies to it, and
+                                           one that completes after its first header word is offered does not
 ``rst_n`` asserts during an input or       a transfer taken before the synchronized reset stands, every later
 output transfer                            one is dropped; the framer may see a segment without
                                            ``out_last`` and must discard it
 ``aresetn`` asserts during an AXI          the transaction is dropped and no response follows; ``BUDGET``
 transaction                                returns to 2,560
-Access in the first cycle after a reset    taken normally: ``in_ready`` reads 1 from the fourth rising
-ends                                       ``clk`` edge after ``rst_n`` rises, and the AXI ready outputs
-                                           from the third rising ``aclk`` edge after ``aresetn`` rises
+Access in the first cycle after a reset    taken normally: a word offered at once is first taken at the
+ends                                       fourth rising ``clk`` edge after ``rst_n`` rises, and an AXI
+                                           request at the third rising ``aclk`` edge after ``aresetn`` rises
 =========================================  =================================================================
 
 ECO revision
@@ -147,15 +155,17 @@ registers as the base revision, and ``ID`` and ``PARAMS`` read the same values.
 You see two differences at the ports:
 
 * ``in_ready`` never falls for a full plane buffer. It falls only when both
-  bank pairs hold segments that wait for the sequencer, and while the ``clk``
-  domain is in reset.
-* A segment in which a plane buffer filled is sent truncated, and its header
-  gives the truncation plane.
+  bank pairs are busy, and rises after the sequencer releases one, in unit 62
+  of the segment in it; it is also low while the ``clk`` domain is in reset.
+  It is registered, so up to 2 words more are taken after the writer stops,
+  and they are kept.
+* A segment in which a plane buffer filled before the flush of slot 508 is
+  sent truncated, and its header gives the truncation plane.
 
 Note that holding ``out_ready`` low can cost data in the ECO revision. The
 segment that waits for the output keeps its words in the plane buffers, and
 the segment coded behind it is truncated if the two segments' words in one
-lane reach 249. A segment in which no buffer fills is sent exactly as in the
+lane reach 249 before the flush of its slot 508. A segment in which no buffer fills is sent exactly as in the
 base revision.
 
 The header fields that differ are these (the whole header is given under
@@ -165,8 +175,8 @@ Stream format in the specification):
 Word      Bits      Base revision         ECO revision
 ========  ========  ====================  ===================================================
 0         7:4       0                     truncation plane ``t``, the highest plane whose
-                                          buffer filled during the segment, or 0 when none
-                                          filled
+                                          buffer filled before the flush of slot 508, or 0
+                                          when none filled before it
 0         31:16     bytes emitted         bytes emitted, counted on the truncated stream
 1 to 4    lengths   coded length of       coded length for planes above ``t``, and for plane
                     each plane            ``t`` and below the bits written, a multiple of 64

@@ -314,8 +314,10 @@ Resets
 pin is asynchronous and passes a synchronizer of two plain flip-flops in its
 own domain, and only the synchronizer's output resets logic or gates ports.
 Assertion and release both take effect at the second rising edge after the pin
-changes, so every path from the synchronized reset is timed. A reset held for
-at least three cycles of its clock is always seen.
+changes, so every path from the synchronized reset is timed. Counting the first
+rising edge after the pin changes as edge 1, a transfer at edge 2 still
+completes when a reset asserts, and the handshake outputs read 0 after it. A
+reset held for at least three cycles of its clock is always seen.
 
 Only control state is reset. While a domain is in reset, its handshake outputs
 (``in_ready``, ``out_valid``, and the AXI ready and valid outputs) read 0, so
@@ -426,9 +428,10 @@ a group of ``b`` bits it merges the group at the pointer. When the pointer plus
 next value depends on this cycle's, so the loop stays one cycle. At the last
 group of a segment the packer also flushes a partial word, and if that cycle
 already flushes a full word, the partial one goes in the next cycle, which
-cannot flush because the residual is then empty. A flush is written to the
-buffer two cycles later, so the concatenator sees one cycle ahead that the port
-will be taken. The reference packer is the loop written plainly, and the
+cannot flush because the residual is then empty. The packer registers each
+flush, so the word leaves it in the cycle after its group and is written to
+the buffer a cycle later, and the concatenator sees one cycle ahead that the
+port will be taken. The reference packer is the loop written plainly, and the
 restructured packer, which the build uses, reproduces its port trace cycle for
 cycle.
 
@@ -595,8 +598,8 @@ keeps its coded length.
 
 The truncation plane goes into the segment record's 4-bit field in the cycle
 in which the lanes report the segment done, and from the record into bits 7 to
-4 of header word 0. The field reads 0 when no buffer filled during the
-segment. At 14 lanes plane 0 is never coded, so 0 always means that nothing
+4 of header word 0. The field reads 0 when no buffer filled before the flush
+of slot 508 of the segment. At 14 lanes plane 0 is never coded, so 0 always means that nothing
 was cut.
 
 End of a truncation
@@ -642,16 +645,16 @@ Flow control
 ------------
 
 ``in_ready`` no longer falls for a full buffer, and a full lane never stops the
-sequencer. The input stalls only when both bank pairs hold segments that wait
-for the sequencer, which happens when two segments wait for the output and no
-record is free (see Segment records and the output stall). The sustained
+sequencer. The input stalls only when both bank pairs are busy, which happens
+when two segments wait for the output and no record is free (see Segment
+records and the output stall). The sustained
 throughput is 8.0 coefficients per cycle, as in the base revision. The
 coefficient-to-packer latency stays 7 cycles against a limit of 8, because the
 ECO adds no register between the word buffer read and the packer.
 
-While ``out_ready`` is low, a segment that waits in the output has at most 8
-of its words issued, header first: 6 in the output queue, 1 in the output
-register and 1 in its skid register. A lane is freed only once its last word
+While ``out_ready`` is low, a segment that waits in the output issues its
+first 8 words, header first, and no more (all of them when it has fewer): 6 in
+the output queue, 1 in the output register and 1 in its skid register. A lane is freed only once its last word
 has been issued, or every lane once the segment's last word has been. A
 waiting segment therefore keeps every word in the buffers unless it sends 8
 words or fewer, and the segment coded behind it fills a lane at the flush that
@@ -661,11 +664,12 @@ Hardware
 --------
 
 The base revision provides for the ECO. The truncation field of each segment
-record is a real 4-bit register loaded with 0 and kept through synthesis, each
-lane's buffer write enable is one gate inside the packer loop
+record is loaded with 0, which synthesis folds, so the base has no flops for
+it; each lane's buffer write enable is one gate inside the packer loop
 (``flush_enable``), and the full flag of every lane already exists for the
 stall. The ECO adds a live truncation plane of 4 bits, in which 0 means that no
-plane is stopped, and changes these units:
+plane is stopped, and the 8 record field flops, 12 flops in all, and changes
+these units:
 
 ==================  ===============================================================
 Unit                Change
@@ -674,8 +678,9 @@ Unit                Change
                     stopped plane reaches the buffer
 ``plane_lane``      a stopped lane adds no more group lengths to its bit count and
                     reports the count rounded down to whole words in ``seg_bits``
-``stream_concat``   each record's truncation field loads the live plane at
-                    ``seg_done`` instead of 0
+``stream_concat``   each record's truncation field becomes a 4-bit register
+                    that loads the live plane at ``seg_done``, with the header
+                    gates that read it
 top                 the live plane is raised from the full flags and cleared at
                     ``seg_done``, and the buffer-full stall is tied off
 ==================  ===============================================================

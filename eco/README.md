@@ -42,7 +42,7 @@ on `flush_enable`.
 | `gen_lane[j].u_plane_lane.count_stop` | new net per lane | `stop & ~end_delay & ~seg_done` |
 | `gen_lane[j].u_plane_lane.bit_total[13:0]` | changed input | adder input `group_length` masked by `count_stop` |
 | `gen_lane[j].u_plane_lane.seg_bits[5:0]` | changed input | cleared when `count_stop` is high at the last group |
-| `u_stream_concat.gen_record[0..1].truncation[3:0]` | 8 kept flops, input rewired | from `truncation_plane` (was 0), still loaded on the `seg_done` clock gate |
+| `u_stream_concat.gen_record[0..1].truncation[3:0]` | 8 new flops on `clk` | from `truncation_plane`, loaded on the `seg_done` clock gate; the base's field is the constant 0, which synthesis folds, so the base has no flops for it |
 | `stall` | existing flop, input tied low | was the OR of `lane_full` |
 
 ## Checks
@@ -82,7 +82,7 @@ no expected stream.
 | `make eco-lint` | passes, 116 warnings (142 with the reference packer), the same as the base |
 | `make check-trace-eco` | passes, traces equal on `workload` (5,063 cycles), `full` (53,771) and `eco_full` (16,379) |
 | `eco_full` truncation planes | 0 1 0 0 3 0 9 0 0 0 12 0 |
-| `make eco-cells` | top +63 mapped cells (4 new flops, less the stall flop), lane +20, packer +6, concatenator +13 (the 8 record flops and their header gates, which the routed base already keeps) |
+| `make eco-cells` | top +63 mapped cells (4 new flops, less the stall flop), lane +20, packer +6, concatenator +13 (the 8 record flops and the header gates that read them, none of which the base has) |
 
 The mapped counts come from resynthesizing each whole unit, so they include
 what ABC restructures around the change. They add up to 440 cells with 14 lanes
