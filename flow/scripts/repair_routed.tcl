@@ -112,6 +112,98 @@ dict for {net_name pins} $slow_pins {
   incr clock_buffers
 }
 
+# Move the buffers of setup-critical input ports beside their pins
+# The placer sets each input buffer near its loads, which leaves the port's
+# own wire to the SDC's outside driver. In run 18, out_ready's buffer stood
+# 107 um from the nearest free row to its pin, and its port path, which ends
+# at the output stage's clock gate, missed setup by 19 ps at global route
+# with 81 ps in that wire. Each input buffer whose port path has less than
+# REPAIR_PORT_SLACK ps of setup slack at SS is moved to the row edge nearest
+# its pin, 2 um clear of the macros. The buffer is legalized with the new
+# cells, and its nets are routed again; the next pass times their new wires.
+proc port_buffer_moves {threshold} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set gap [expr {2 * $dbu}]
+  set moves {}
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    set path [find_timing_paths -from $port -path_delay max]
+    if {$path eq ""} {
+      continue
+    }
+    set slack [expr {[$path slack] * 1e12}]
+    if {$slack >= $threshold} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set pin [$bterm getBBox]
+    set x [expr {max([$core xMin], min(([$pin xMin] + [$pin xMax]) / 2, [$core xMax] - $width))}]
+    set y [expr {max([$core yMin], min(([$pin yMin] + [$pin yMax]) / 2, [$core yMax] - $height))}]
+    # Step away from the pin's own die edge until no macro is in the way
+    set edges [dict create east [expr {[$die xMax] - [$pin xMax]}] west [expr {[$pin xMin] - [$die xMin]}] \
+      north [expr {[$die yMax] - [$pin yMax]}] south [expr {[$pin yMin] - [$die yMin]}]]
+    set edge east
+    dict for {side distance} $edges {
+      if {$distance < [dict get $edges $edge]} {
+        set edge $side
+      }
+    }
+    set stepped 1
+    while {$stepped} {
+      set stepped 0
+      foreach box $macros {
+        if {$x + $width + $gap > [$box xMin] && $x - $gap < [$box xMax]
+            && $y + $height + $gap > [$box yMin] && $y - $gap < [$box yMax]} {
+          switch $edge {
+            east {set x [expr {[$box xMin] - $gap - $width}]}
+            west {set x [expr {[$box xMax] + $gap}]}
+            north {set y [expr {[$box yMin] - $gap - $height}]}
+            south {set y [expr {[$box yMax] + $gap}]}
+          }
+          set stepped 1
+        }
+      }
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {double(abs($buffer_x - $x) + abs($buffer_y - $y)) / $dbu}]
+    lappend moves [list $name $buffer $slack $x $y $distance]
+  }
+  return $moves
+}
+set port_buffers_moved {}
+foreach move [port_buffer_moves $::env(REPAIR_PORT_SLACK)] {
+  lassign $move port buffer slack x y distance
+  # A buffer already beside its pin stays, so a second pass leaves it
+  if {$distance < 10.0} {
+    puts [format "Port %s: setup %.1f ps at SS, buffer %s already %.1f um from its place" \
+      $port $slack [$buffer getName] $distance]
+    continue
+  }
+  $buffer setLocation $x $y
+  lappend port_buffers_moved [$buffer getName]
+  puts [format "Port %s: setup %.1f ps at SS, buffer %s moved %.1f um to (%.2f, %.2f)" \
+    $port $slack [$buffer getName] $distance [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 # Repair slew, hold and setup
 # The delay cells are freed for the hold repair only, as after the tree.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -131,8 +223,11 @@ foreach inst [$block getInsts] {
     dict set changed_cells $name 1
   }
 }
+foreach name $port_buffers_moved {
+  dict set changed_cells $name 1
+}
 
-# Legalize only those, a site clear of their neighbours
+# Legalize only those and the moved port buffers, a site clear of their neighbours
 # Unmoved pins beside a new cell lost their access points and stopped the
 # router with DRT-1231. The other cells are locked, and the padding keeps a
 # free site between each new cell and the cells around it.
