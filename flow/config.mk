@@ -154,6 +154,7 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 # a margin for the change from the flow's extraction to sign-off's.
 export REPAIR_HOLD_MARGIN = 5
 export REPAIR_CLOCK_SLEW = 55
+export REPAIR_CLOCK_TREE_SLEW = 250
 export REPAIR_ROUTE_ATTEMPTS = 2
 # Input ports with less setup slack at SS than this (ps) get their buffer
 # moved beside their pin

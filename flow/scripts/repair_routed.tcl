@@ -95,6 +95,38 @@ foreach pin [all_registers -clock_pins] {
     dict lappend slow_pins [[$iterm getNet] getName] $pin
   }
 }
+
+# Buffer the other clock net inputs whose slew nears their Liberty limit
+# In run 18 a buffer west of the plane-buffer SRAM columns drove 16 leaf
+# buffers and 4 memory buffers east of them over 300 um of wire, and their
+# inputs slewed to 390 ps at every corner, over the Liberty limit of 320 ps
+# that repair_design does not apply to clock nets. Inputs of clock buffers
+# and clock gates over REPAIR_CLOCK_TREE_SLEW ps at SS (the limit less the
+# flow's slew margin, rounded down) get a buffer at their centroid in the
+# same way.
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $register_clock_pins $name]} {
+      continue
+    }
+    set pin [get_pins $name]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $::env(REPAIR_CLOCK_TREE_SLEW)} {
+      dict lappend slow_pins [$net getName] $pin
+    }
+  }
+}
 set clock_buffers 0
 dict for {net_name pins} $slow_pins {
   set sum_x 0
@@ -108,7 +140,7 @@ dict for {net_name pins} $slow_pins {
   insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $pins \
     -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
     -buffer_name clkbuf_repair_$clock_buffers -net_name clknet_repair_$clock_buffers
-  puts "Clock net $net_name: $count pins over $::env(REPAIR_CLOCK_SLEW) ps of slew at SS, buffered"
+  puts "Clock net $net_name: $count pins over their slew limit at SS, buffered"
   incr clock_buffers
 }
 
