@@ -3,12 +3,12 @@
 FLOW = $(MAKE) --no-print-directory -C flow
 
 .PHONY: synth floorplan place report check image ci-place cts grt route fill final repair repair-final \
-  repair2 repair2-final image-final congestion-image power-sources eco eco-final check-eco-cells \
+  repair2 repair2-final repair3 repair3-final image-final congestion-image power-sources eco eco-final check-eco-cells \
   check-eco-cells-selftest
 
 # Physical flow
 synth floorplan place report check image ci-place cts grt route fill final repair repair-final \
-  repair2 repair2-final image-final congestion-image eco eco-final check-eco-cells check-eco-cells-selftest:
+  repair2 repair2-final repair3 repair3-final image-final congestion-image eco eco-final check-eco-cells check-eco-cells-selftest:
 	$(FLOW) $@
 
 # Supply feed points for IR analysis, from the floorplan's M7 straps

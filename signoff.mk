@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG ?= signoff/spiht_enc.toml
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_SUMMARY = build/signoff/full_summary.tsv
-FINAL_DB = build/flow/results/asap7/spiht_enc/repair2/6_final.odb
+FINAL_DB = build/flow/results/asap7/spiht_enc/repair3/6_final.odb
 CHECK = $(MAKE) --no-print-directory
 # More options for each signoff run, such as -j 8, --release or --record
 SIGNOFF_FLAGS ?=
@@ -29,7 +29,7 @@ signoff:
 # Run the flow through the repair on the routed database, the signoff run and the checks
 signoff-base:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY)) && rm -f $(SIGNOFF_SUMMARY)
-	@$(call signoff_step,flow repair2-final,$(FLOW) repair2-final)
+	@$(call signoff_step,flow repair3-final,$(FLOW) repair3-final)
 	@$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT))
 	@$(call signoff_step,check-scan,$(CHECK) check-scan ODB=$(FINAL_DB))
 	@$(call signoff_step,check-mix,$(CHECK) check-mix ODB=$(FINAL_DB))
@@ -42,7 +42,7 @@ signoff-base:
 	@$(call signoff_step,check-packer,$(CHECK) check-packer)
 	@echo; echo "Sign-off summary ($(SIGNOFF_SUMMARY))"; \
 	  awk -F '\t' '{ printf "  %-14s %s\n", $$1, $$2 }' $(SIGNOFF_SUMMARY); \
-	  if grep -q '^flow repair2-final.FAIL' $(SIGNOFF_SUMMARY); then \
+	  if grep -q '^flow repair3-final.FAIL' $(SIGNOFF_SUMMARY); then \
 	    echo "  the flow failed: the steps after it judged whatever $(FINAL_DB) was left"; fi
 	@if grep -q 'FAIL$$' $(SIGNOFF_SUMMARY); then echo "signoff: $$(grep -c 'FAIL$$' $(SIGNOFF_SUMMARY)) steps failed"; exit 1; fi
 

@@ -33,7 +33,7 @@ SDC     := $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.
   $(PROJECT_DIR)/constraints/flow.sdc
 
 .PHONY: synth floorplan place report check image ci-place clean \
-  cts grt route fill final repair repair-final repair2 repair2-final image-final cts-steps final-steps \
+  cts grt route fill final repair repair-final repair2 repair2-final repair3 repair3-final image-final cts-steps final-steps \
   congestion-image
 
 # Settings of the stages up to a section of config.mk
@@ -150,6 +150,24 @@ repair2-final: repair2
 	@$(STAGE) repair2-final $(STAMPS)/repair2-final $(REPAIR2_RESULTS)/6_final.gds \
 	  $(STAMPS)/repair2 $(SCRIPTS)/report_final.tcl $(SCRIPTS)/stage_timing.tcl -- \
 	  $(MAKE) -f $(FLOW_DIR)/Makefile final-steps FLOW_VARIANT=repair2
+
+# Third repair pass on the second pass's final database
+# In run 18 the second pass buffered a record clock leaf whose new wire it
+# could not time, and hold at its registers then missed by 3.6 ps at SS on
+# the extracted database.
+REPAIR3_RESULTS := $(WORK_HOME)/results/asap7/spiht_enc/repair3
+
+repair3: repair2-final
+	@$(STAGE) repair3 $(STAMPS)/repair3 $(REPAIR3_RESULTS)/5_route.odb \
+	  $(STAMPS)/repair2-final $(FLOW_DIR)/config.mk $(SCRIPTS)/repair_routed.tcl $(SCRIPTS)/route_layers.tcl \
+	  $(SCRIPTS)/stage_timing.tcl $(SDC) -- \
+	  $(ORFS) run FLOW_VARIANT=repair2 RUN_SCRIPT=$(SCRIPTS)/repair_routed.tcl RUN_LOG_NAME_STEM=7_repair3 \
+	  REPAIR_RESULTS_DIR=$(REPAIR3_RESULTS)
+
+repair3-final: repair3
+	@$(STAGE) repair3-final $(STAMPS)/repair3-final $(REPAIR3_RESULTS)/6_final.gds \
+	  $(STAMPS)/repair3 $(SCRIPTS)/report_final.tcl $(SCRIPTS)/stage_timing.tcl -- \
+	  $(MAKE) -f $(FLOW_DIR)/Makefile final-steps FLOW_VARIANT=repair3
 
 final-steps:
 	$(ORFS) do-final

@@ -2,7 +2,7 @@
 
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 LAYOUT_RESULTS = build/flow/results/asap7/spiht_enc/base
-M7_ODB ?= build/flow/results/asap7/spiht_enc/repair2/6_final.odb
+M7_ODB ?= build/flow/results/asap7/spiht_enc/repair3/6_final.odb
 M7_STUDY ?= build/m7study
 LAYOUT_OPENROAD = openroad -no_init -no_splash -exit
 LAYOUT_SETTING = $(shell sed -n 's/^export $(1) = //p' $(LAYOUT_ROOT)/flow/config.mk)

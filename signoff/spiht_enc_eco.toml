@@ -6,7 +6,7 @@ related_clocks = [["clk", "aclk"]]
 [vars]
 eco_odb = "build/flow/results/asap7/spiht_enc/eco/6_final.odb"
 eco_gds = "build/flow/results/asap7/spiht_enc/eco/6_final.gds"
-base_odb = "build/flow/results/asap7/spiht_enc/repair2/6_final.odb"
+base_odb = "build/flow/results/asap7/spiht_enc/repair3/6_final.odb"
 
 [files]
 synth = "build/eco_phys/flow/results/asap7/spiht_enc/base/1_2_yosys.v"
