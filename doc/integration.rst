@@ -16,10 +16,10 @@ The small views are kept in ``handoff/spiht_enc/`` and
 ``build/handoff/`` and are rebuilt by the same target. Each revision's
 ``manifest.txt`` names the run and commit that the views came from and gives
 the SHA-256 of every view, the large ones included. Take the views of one
-manifest together. The views of ``spiht_enc`` were written from run 11's
-database, which is byte-identical to run 9's, so the run 9 figures in these
-notes hold for them. ``make check-liberty`` on run 11's database passed
-again: every arc within 1 ps of the block's own timing at SS, TT and FF.
+manifest together. The views of ``spiht_enc`` were written from run 18's
+database, and ``make check-liberty`` on them passed: every arc within 1 ps
+of the block's own timing at SS, TT and FF. Those of ``spiht_enc_eco`` are
+run 13's (see Revisions).
 
 ===============================  ==================================================
 View                             Use
@@ -101,33 +101,34 @@ registers: 400 ps for ``in_*``, 500 ps for ``out_*`` (both on ``clk``) and
 Inside the block, the two trees are balanced to each other. The mean insertion
 delays of ``clk`` and ``aclk`` at their port registers differ by at most 20 ps
 at each corner, so you can drive both pins from one balanced point of the
-chip's tree. ``make check-clock`` measures this on a database. In run 9 the
-two means were 22.1 ps apart at SS and 7.9 ps at FF, so the block does not
-meet this yet at SS (run 7: 42.3 and 16.6 ps).
+chip's tree. ``make check-clock`` measures this on a database. In run 18
+the two means were 22.9 ps apart at SS and 9.5 ps at FF, so the block does
+not meet this yet at SS.
 
 Insertion delay
 ---------------
 
 The table gives the latency from an ideal edge at each clock pin to the
-registers, on run 9's final database, as ``make check-liberty`` prints
-it. Earliest and latest are over every register clock
-pin, the SRAMs' included, and equal the Liberty's ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs. The mean is over the flip-flops, 11,225 on
-``clk`` and 127 on ``aclk``. The figures are nominal delays without derates.
-Your driver's delay and the slope that it gives the pin come on top. Sign-off,
-which drives the pins through the SDC's ``BUFx4_ASAP7_75t_R`` and derates the
-cells, read a mean arrival of 421.1 ps on ``clk`` and 424.0 ps on ``aclk`` at
-SS in run 9 (``make check-clock``).
+registers, on run 18's final database, as ``make check-liberty`` prints
+it. Earliest and latest are over every register clock pin, the SRAMs'
+included (11,238 on ``clk``), and equal the Liberty's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The mean is over
+the flip-flops, 11,217 on ``clk`` and 127 on ``aclk``. The figures are
+nominal delays without derates. Your driver's delay and the slope that it
+gives the pin come on top. With the SDC's ``BUFx4_ASAP7_75t_R`` at the pins
+and the derates, ``make check-clock`` on sign-off's parasitics read a mean
+register arrival of 457.9 ps on ``clk`` and 461.7 ps on ``aclk`` at SS in
+run 18. Run 13's rows are the ECO revision's, on release 1.0's base.
 
 ===  ======  ========  =============  =========  =============
 Run  Corner  Clock     Earliest (ps)  Mean (ps)  Latest (ps)
 ===  ======  ========  =============  =========  =============
-9    SS      ``clk``   323.3          387.7      566.7
-9    SS      ``aclk``  378.6          387.5      394.5
-9    TT      ``clk``   248.8          298.2      419.2
-9    TT      ``aclk``  287.6          294.6      300.4
-9    FF      ``clk``   205.8          247.4      335.6
-9    FF      ``aclk``  236.5          242.3      247.4
+18   SS      ``clk``   353.6          424.7      677.0
+18   SS      ``aclk``  411.5          425.4      442.0
+18   TT      ``clk``   274.7          325.7      511.4
+18   TT      ``aclk``  312.4          322.2      333.7
+18   FF      ``clk``   227.3          269.5      418.4
+18   FF      ``aclk``  256.7          264.1      272.7
 13   SS      ``clk``   323.4          388.4      583.2
 13   TT      ``clk``   248.9          298.8      431.0
 13   FF      ``clk``   205.8          247.9      344.7
@@ -145,34 +146,35 @@ the paths within one clock but not on the paths between ``clk`` and ``aclk``.
 ``make clock-slew-study REVISION=...`` (after ``make handoff``) times every
 register-to-register path of the ``func`` constraints again with the
 extracted parasitics, once with the constraints' driver and once for each
-pair of pin slews from 10 to 60 ps. At SS and TT the worst hold does not move
-(+11.7 and +9.1 ps in the base, +12.5 and +9.9 ps in the ECO revision), and
-setup stays above +36 ps at SS and +153 ps at TT. At FF the worst hold is on
-the paths from ``clk`` registers into ``u_axi_regs.received_sample`` on
-``aclk``, and it falls as the slew of ``aclk`` rises above that of ``clk``.
+pair of pin slews from 10 to 60 ps. In the base (run 18), at SS and TT the
+worst hold does not move (+12.1 and +11.4 ps), and setup stays at +15.2 ps
+or more at SS (an SRAM's ``addr_in``, an estimate) and +169.5 ps at TT. At
+FF the worst hold is an SRAM's ``wd_in`` at +5.4 ps (an estimate) until the
+paths from ``clk`` registers into ``u_axi_regs.sent_sample`` on ``aclk``
+take over, which fall as the slew of ``aclk`` rises above that of ``clk``.
 The table gives the base's worst register-to-register hold slack at FF in
-ps on run 11's database, with the slew of ``clk`` in the rows and of ``aclk``
-in the columns, both in ps.
+ps on run 18's database, with the slew of ``clk`` in the rows and of
+``aclk`` in the columns, both in ps.
 
 ===================  =====  =====  =====  =====  =====  =====
 ``clk`` \\ ``aclk``   10     20     30     40     50     60
 ===================  =====  =====  =====  =====  =====  =====
-10                   5.0    4.5    2.7    0.9    -0.3   -1.5
-20                   5.0    5.0    3.8    2.0    0.8    -0.4
-30                   5.0    5.0    4.6    2.8    1.6    0.4
-40                   5.0    5.0    5.0    3.5    2.3    1.1
-50                   5.0    5.0    5.0    4.0    2.8    1.6
-60                   5.0    5.0    5.0    4.5    3.3    2.1
+10                   5.4    5.1    3.3    1.4    0.2    -1.0
+20                   5.4    5.4    4.4    2.6    1.4    0.2
+30                   5.4    5.4    5.2    3.3    2.1    1.0
+40                   5.4    5.4    5.4    4.1    2.9    1.7
+50                   5.4    5.4    5.4    4.6    3.4    2.2
+60                   5.4    5.4    5.4    5.0    3.8    2.6
 ===================  =====  =====  =====  =====  =====  =====
 
-The ECO revision's figures are within 0.1 ps of these (+5.1 ps where the
-base reads +5.0, -1.6 ps at 10 and 60 ps). You must keep the slew of
-``aclk`` at the block's pin no more than 30 ps above that of ``clk`` at FF,
-where hold is at least +0.4 ps. Within 10 ps of each other, hold stays at
-+1.6 ps or more. A slower ``clk`` than ``aclk`` costs nothing.
+You must keep the slew of ``aclk`` at the block's pin no more than 30 ps
+above that of ``clk`` at FF, where hold is at least +1.0 ps. Within 10 ps
+of each other, hold stays at +2.2 ps or more. A slower ``clk`` than
+``aclk`` costs nothing. The ECO revision's study (run 13, on release 1.0's
+base and before the SRAM check margin) was within 0.1 ps of release 1.0's
+base and has not been repeated.
 
-Run 13's rows are the ECO revision's, whose ``aclk`` figures equal run 9's.
-Its 12 new flops, the live truncation plane's 4 and the 8 record fields,
+The ECO revision's 12 new flops, the live truncation plane's 4 and the 8 record fields,
 join the base's leaves: the ECO database holds 11,352 scan flops (run 13,
 ``make check-scan``) and the base's 11,340.
 
@@ -218,9 +220,10 @@ holds on the chip.
 
 The block's extraction, its SPEF files included, takes every reserved track as
 empty and nothing above M7. With the top's wires drawn on every reserved track
-of the signed-off base database, setup at SS in ``func`` lost 3.4 ps (+5.4 to
-+2.0 ps) and hold moved by +0.3 to +0.6 ps, because M7 crosses the M6 wires at
-right angles; no endpoint fails with them (runs record ``r12_eco.rst``). Flat
+of release 1.0's base database (run 11), setup at SS in ``func`` lost 3.4 ps
+(+5.4 to +2.0 ps) and hold moved by +0.3 to +0.6 ps, because M7 crosses the M6
+wires at right angles; no endpoint failed with them (runs record
+``r12_eco.rst``). The study has not been repeated on run 18's database. Flat
 chip timing with the block's SPEF does not include this.
 
 Power
@@ -235,8 +238,9 @@ block has an M7 strap pair every 12 tracks, which gives 3,393 feed points a
 rail (``signoff/power_sources.toml``, written by ``make power-sources`` from
 the floorplan). The block is held to a static drop of 3% per rail on that
 model. Each 256x128 SRAM counts 8 mW and each 256x64 5 mW. The top must budget
-its own grid's drop on top of the block's. In run 9 the block's worst static
-drop was 0.95% on VDD and 1.01% on VSS (run 7, with a strap pair every 42
+its own grid's drop on top of the block's. In run 18 the block's worst
+static drop was 1.03% on VDD and 1.09% on VSS, an estimate, since the SRAMs'
+power comes from their typical views (run 7, with a strap pair every 42
 tracks: 3.47% and 4.06%).
 
 For a copy in MX, the modelled straps lie 17.01 um (VDD) and 6.21 um (VSS)
@@ -274,7 +278,9 @@ with the block as one cell from its Liberty views. ASAP7 has one set of
 extraction rules, so the three SPEF files hold the same parasitics, and the
 corners differ in their cell views alone: SS at 0.63 V and 100 C, TT at 0.70 V
 and 25 C, FF at 0.77 V and 0 C. The SRAMs have a typical view only, which every
-corner reads, and the block's constraints derate them by 10%.
+corner reads, and the block's constraints derate their delays and their setup
+and hold checks by 10%. The slack of every path that starts or ends at an
+SRAM is therefore an estimate, in the block's figures and in yours.
 
 Liberty views
 -------------
@@ -290,9 +296,9 @@ registers, while the functional constraints bound these pins by
 ``set_max_delay`` alone.
 
 ``make check-liberty`` times the block again at each corner and holds every
-arc to its own timing within 1 ps. In run 9 all three corners passed, each
-with 712 setup and hold arcs, 228 clock-to-output arcs and 8 clock tree arcs.
-The two tables below still give run 7's figures.
+arc to its own timing within 1 ps. In run 18 all three corners passed, each
+with 712 setup and hold arcs, 228 clock-to-output arcs and the clock tree
+arcs. The two tables below still give run 7's figures.
 
 The views have two limits, which the check measures without judging them.
 The clock-to-output arcs leave out the resistance of the wire from each output
@@ -345,9 +351,12 @@ the enable of the output stage's clock gate.
 Margin inside the block
 -----------------------
 
-Run 9 meets setup and hold in both modes at every corner, with little margin
-inside the block. Its worst setup slack is +5.4 ps at SS in ``func`` and its
-worst hold slack +5.0 ps at FF.
+Run 18 meets setup and hold in both modes at every corner, with little
+margin inside the block. Its worst setup slack is +15.2 ps at SS in ``func``
+and its worst hold slack +5.4 ps at FF, both at SRAM inputs (``addr_in`` and
+``wd_in``) and so estimates; away from the SRAMs, setup reads +143.9 ps at
+TT (``out_ready`` to the output stage's clock gate) and hold +12.1 ps at SS
+and +11.4 ps at TT (the record emit registers).
 Any chip condition that moves the internal hold paths by more than that,
 such as the clock pin slews above, needs hold repair at the chip.
 The block's own constraints carry 30 ps of setup and 8 ps of hold uncertainty,
@@ -376,8 +385,9 @@ behind ``in_ready``, adds the live truncation plane, gates every lane's buffer
 writes and feeds the header field, and its repair adds and resizes cells.
 Use each revision's own Liberty, netlist and SPEF, and never mix the views of
 two manifests. The ECO revision's views in ``handoff/spiht_enc_eco/`` come
-from run 13's ECO database, which is signed off (runs record
-``r13_eco.rst``). Its worst setup slack is +1.9 ps at SS in ``func``, on the
-same ``out_ready`` path as the base's +5.4 ps, and its worst hold slack
-+5.1 ps at FF. Its pin list equals the base's, and ``make check-liberty``
-passed on its views.
+from run 13's ECO database, made on release 1.0's base and signed off there
+before the SRAM checks had their margin (runs record ``r13_eco.rst``): its
+worst setup slack is +1.9 ps at SS in ``func`` and its worst hold slack
++5.1 ps at FF, an estimate. The ECO revision has not yet been made on run
+18's base or signed off under the current constraints. Its pin list equals
+the base's, and ``make check-liberty`` passed on its views.

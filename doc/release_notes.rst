@@ -37,14 +37,17 @@ databases are not the release's.
 Changes on main since release 1.0
 ---------------------------------
 
-The flow on main is being prepared for a release 1.1 whose clock tree meets
-the specification's budgets (Clock tree). It replaces the detailed
-placement's mirroring with a pass that repeats, builds run 10's a2 tree,
-routes the clock nets before the signals, trims aclk against clk at the port
-registers, and counts the ECO's disturbance before every route. None of it
-has been built and signed off from start to end yet, so release 1.0 stands
-as above and is rebuilt from its commits. Run 17 (``r17_clock_route.rst``)
-gives the study behind these changes.
+Release 1.0's databases were signed off under constraints that derated the
+SRAMs' delays by 10% but left their setup and hold checks at the typical
+views' 50 ps. Main gives those checks the same 10% (commit ``7aebae9``).
+Run 18 (``r18_margin.rst``) rebuilt the base under it with release 1.0's
+flow, which commit ``912321c`` restores after the clock tree study, with the
+repeatable mirroring pass of commit ``8d163e0`` and two steps that commits
+``2849d90`` and ``124cf24`` add to the repair stage, and signed it off. The
+ECO revision has not yet been rebuilt on that base. Release 1.0 stands as
+above and is rebuilt from its commits; the base's hand-off views in
+``handoff/spiht_enc/`` are now run 18's, and release 1.0's are those of
+commit ``a1853a2``.
 
 Targets
 =======
@@ -53,8 +56,8 @@ Targets
 Target                                 Limit                   ``spiht_enc`` (run 9/11)      ``spiht_enc_eco`` (run 13)
 =====================================  ======================  ============================  ==============================
 Setup, worst, both modes and corners   >= 0                    +5.4 ps, SS ``func``          +1.9 ps, SS ``func``
-Hold, worst                            >= 0                    +5.0 ps, FF                   +5.1 ps, FF
-Static IR drop, VDD and VSS            at most 3%              0.95% and 1.01%               0.95% and 1.01%
+Hold, worst                            >= 0                    +5.0 ps, FF, estimate         +5.1 ps, FF, estimate
+Static IR drop, VDD and VSS            at most 3%              0.95%, 1.01%, estimate        0.95%, 1.01%, estimate
 Routing, DRC, LVS                      clean                   pass                          pass
 Gate-level bench, equivalence, RTL     pass                    pass                          pass
 Throughput                             8.0 coef. per cycle     8.000                         8.000
@@ -63,6 +66,12 @@ Mutants (all, control)                 26 of 30, 14 of 20      29 of 30, 20 of 2
 ECO disturbance                        at most 400 cells       \-                            393
 SLVT share                             at most 32%             6.6%                          6.7%
 =====================================  ======================  ============================  ==============================
+
+The base's hold figure is the SRAM hold check of a lane buffer's ``wd_in``
+at FF (``r09_closure.rst``), and the ECO revision's record does not name its
+worst hold endpoint. Both revisions were timed with the SRAM checks at the
+typical views' 50 ps, without the margin, and the IR drop takes the SRAMs'
+power from their typical views, so these figures are estimates.
 
 The ECO revision's latency comes from ``make check-latency-eco`` (commit
 ``7b51559``): ``checks/latency.py --revision eco`` on the patched RTL in

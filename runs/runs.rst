@@ -55,6 +55,12 @@ Run  Commit      Lanes  Stage         Cells   WNS (ps)  TNS      Hold (ps)  Over
 17   e600b26     14     tree a2       \-      -3.6      -3.6     +13.2      \-        \-      \-
 17   e600b26     14     a2 route      \-      -37.2     -37.2    +11.0      0         \-      \-
 17   e600b26     14     a2f route     \-      -22.3     -22.3    +28.0      0         \-      \-
+18   6446367     14     clock tree    \-      +8.6      0        +10.3      \-        \-      \-
+18   6446367     14     global route  \-      -19.1     -19.1    +10.7      0         \-      \-
+18   6446367     14     final         \-      -0.2      -0.2     -11.2      0         0       \-
+18   2849d90     14     repair 2      \-      +15.2     0        +2.5       0         0       \-
+18   124cf24     14     repair 2      \-      -46.5     -46.5    -3.6       0         0       \-
+18   ea9ca0e     14     repair 3      42,930  +15.2     0        +12.1      0         0       \-
 ===  ==========  =====  ============  ======  ========  =======  =========  ========  ======  ==========
 
 Cells are all cells of the synthesized netlist, SRAMs and clock gates
@@ -151,3 +157,14 @@ Records: ``r01_first_place.rst``, ``r02_sizing.rst``, ``r03_place.rst``,
 ``signoff.csv`` holds the main figures of run 9's whole sign-off run, written
 by ``signoff run signoff/spiht_enc.toml --record``; the sign-off check
 ``record`` compares later runs with it.
+
+Run 18 rebuilt the base from an empty build folder under the constraints of
+commit 7aebae9, which give the SRAMs' setup and hold checks the same 10% as
+their delays (``r18_margin.rst``). Its rows up to the last are the flow's
+figures with both corners loaded. The repair 2 row of commit 2849d90 failed
+sign-off's electrical check on one clock net, and the repair stage ran again
+from the final database with commit 124cf24 and a third pass of commit
+ea9ca0e. From then on the flow's setup figure is the ``out_ready`` path,
+which a session with one corner loaded reads about 100 ps better. The last row's
+WNS and hold are sign-off's at SS, and its cells are sign-off's count.
+

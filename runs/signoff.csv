@@ -2,19 +2,19 @@ name,figure,value
 spiht_enc,bench_coefficients_per_cycle,8
 spiht_enc,bench_dense_stall_in_ready_cycles,352
 spiht_enc,bench_zero_stall_in_ready_cycles,999
-spiht_enc,cell_area_um2,8525.63
+spiht_enc,cell_area_um2,8824.97
 spiht_enc,core_area_um2,55876.4
 spiht_enc,die_area_um2,56923.2
 spiht_enc,excepted_endpoints,306
 spiht_enc,exceptions,14
-spiht_enc,hold_slack_ns,0.005047
+spiht_enc,hold_slack_ns,0.005371
 spiht_enc,max_delays_ns,11.5
 spiht_enc,period_ns,1
-spiht_enc,power_mw,195.478
-spiht_enc,setup_slack_ns,0.005409
+spiht_enc,power_mw,195.781
+spiht_enc,setup_slack_ns,0.015201
 spiht_enc,synth_cells,46193
 spiht_enc,timed_endpoints,49574
-spiht_enc,wire_length_um,465121
+spiht_enc,wire_length_um,477280
 spiht_enc_eco,bench_coefficients_per_cycle,8
 spiht_enc_eco,bench_zero_stall_in_ready_cycles,999
 spiht_enc_eco,cell_area_um2,8560.59

@@ -8,176 +8,132 @@ a length header, to the downlink framer at its east edge. Configuration is on
 AXI4-Lite. It is one flat ASAP7 block for 1.0 GHz at SS (0.63 V, 100 C), with 14
 lanes, about 45,000 standard cells and 20 SRAMs.
 
-![Routed layout of run 9](runs/r09_route.png)
+![Routed layout of run 18](runs/r18_route.png)
 
 The documents are in `doc/`: the specification, the interface (ports and
 registers), the integration notes and the design review.
 
 ## Status
 
-The RTL is frozen at commit `fed5e55`, and the outline is fixed at RTL
-freeze: core 289.44 x 193.05 um, die 291.60 x 195.21 um (56,923 um2). The
-block is one flat level, so its own timing is the flat timing.
+The RTL is frozen at commit `fed5e55`, its last logic change, and the
+outline is fixed at RTL freeze: core 289.44 x 193.05 um, die 291.60 x 195.21
+um (56,923 um2). The block is one flat level, so its own timing is the flat
+timing.
 
-Run 9 rebuilt the block from synthesis through two passes of the repair on
-the routed database (`make repair2-final`). The whole `signoff run
-signoff/spiht_enc.toml` on its database gives **SIGNOFF PASS** (28 checks
-passed; frozen, antenna, rebuilt, levels and faults not applicable; record
-written). Timing passes in both modes at every corner. The project's own
-`make check-clock` fails on the clock tree budgets of the specification and
-on the clk and aclk balance, and both stand in `signoff/pending` as own rows.
+The SRAMs have a typical view only (tt, 0.7 V, 25 C), which every corner
+reads. The constraints give them 10% on their delays and on their setup and
+hold checks, in both modes (commit `7aebae9`; OpenSTA scales a hold check by
+the early factor, so both checks carry 1.10). Figures that rest on those
+views are marked *estimate*: the slack of any path that starts or ends at an
+SRAM, the SRAMs' clock pin arrivals, which carry the view's pin load, and
+the power and static IR drop, which take the SRAMs' power from it.
 
-The figures below come from run 9: the flow scripts and sign-off
-configuration of the commit that adds `runs/r09_closure.rst` (the stages up
-to the first repair pass ran on commit `c17ba2a`, whose flow differs only in
-the repair stage). The runs table and the records in `runs/` give them.
-Run 11 rebuilt the block from an empty build folder on the flow scripts of
-commit `f0764be` (the base flow unchanged since run 9): its final database
-has run 9's SHA-256, and `make signoff-base` on it gave **SIGNOFF PASS**
-(`signoff` 1.6d: 29 passed; frozen, antenna, rebuilt, levels and faults not
-applicable) with the same figures (`runs/r11_eco.rst`). Run 12 ran
-`signoff run signoff/spiht_enc.toml --release` on that database: **SIGNOFF
-PASS** (29 passed; the same checks not applicable), so the base revision has
-its release sign-off (`runs/r12_eco.rst`, flow scripts of commit `f0764be`,
-sign-off configuration of commit `329fbbc`).
+**Base revision.** Run 18 (`runs/r18_margin.rst`) rebuilt the block from an
+empty build folder on a fresh clone: the flow of commit `912321c`, which is
+release 1.0's with the repeatable mirroring pass, under the constraints of
+commit `7aebae9`, through three passes of the repair on the routed
+database (repair stage of commit `124cf24`, third pass of commit
+`ea9ca0e`). `signoff run signoff/spiht_enc.toml -j 8 --record` on its
+database gave **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable). Every own check passes except
+`check-clock`, which fails on the specification's clock tree budgets and
+the clk and aclk balance, both standing in `signoff/pending`. The base rows
+of the table below come from run 18, whose database the files of commit
+`ea9ca0e` build.
 
-Run 14 ran `make signoff-base` on a fresh clone with an empty build folder
-(flow of commit `d16abce`, checks and sign-off configuration of commit
-`f51cb3a`): **SIGNOFF PASS** (29 passed; the same checks not applicable),
-with setup +13.6 ps at SS and hold +5.4 ps at FF, and every own check passing
-but `check-clock`, as on run 9's database. Its database is not run 9's,
-because the detailed placement's mirroring step flipped one cell more, and
-a rerun of that step on the same input gave run 9's placement again. A
-rebuild is thus expected to sign off but not to be bit-identical. The
-release and the figures below stay those of run 9's database
-(`runs/r14_clean.rst`).
+**ECO revision.** The ECO revision has no sign-off under the current
+constraints. Its release sign-off (run 13, release 1.0) timed the SRAM
+checks at the views' 50 ps, and its ECO stage has not yet run on run 18's
+base (`signoff/pending`, row `eco_sram_check_margin`). The ECO rows of the
+table are run 13's, under the constraints before the margin, and are marked
+so.
 
-Run 16 ran `make signoff-base` on run 15's clean-clone database (flow of
-commit `518d8bd`): **SIGNOFF PASS** (29 passed), with run 14's figures
-(setup +13.6 ps at SS, hold +5.4 ps at FF), and every own check passing but
-`check-clock` (`runs/r16_eco.rst`).
-
-Run 17 rebuilt the base from an empty build folder on a new machine (flow
-of commit `1bce57d`) up to its first repair pass, with run 9's figures at
-every stage it ran, and measured where the routed clock tree departs from
-the estimate that built it (`runs/r17_clock_route.rst`). Since then the flow
-on main differs from release 1.0's in the detailed placement's mirroring,
-the clock tree, the routing of the clock nets ahead of the signals, the
-repair's aclk trim and the ECO stage's checks before each route. It has not
-been run from start to end, so no figure in the table below comes from it.
-Release 1.0 is rebuilt from its own commits (`doc/release_notes.rst`).
-
-The ECO revision `spiht_enc_eco` is signed off. Run 13's ECO stage (commit
-`168a4f4`) patched and routed run 11's database with a disturbance of 393
-cells (limit 400), and `signoff run signoff/spiht_enc_eco.toml --record` on
-its final database gave **SIGNOFF PASS** (29 passed; antenna, rebuilt,
-levels, faults and record not applicable), and `signoff run
-signoff/spiht_enc_eco.toml --release` after it gave **SIGNOFF PASS** (30
-passed), so the ECO revision has its release sign-off (`runs/r13_eco.rst`,
-sign-off configuration of commit `97429c1`). The ECO rows of the table below
-come from those runs.
-
-Run 16 ran the ECO stage of commit `65b5a53` on run 15's clean-clone base
-and `make signoff-eco` on the result: **SIGNOFF PASS** (30 passed; antenna,
-rebuilt, levels and faults not applicable), with setup +13.2 ps at SS, hold
-+1.0 ps at FF and a disturbance of 400 cells, and every own check passing
-but `check-clock`. Both revisions thus also sign off from a clean clone
-(`runs/r16_eco.rst`); the release stays on runs 11 and 13. Release 1.0 holds both
-revisions (`doc/release_notes.rst`).
+Release 1.0 holds both revisions as signed off before the margin
+(`doc/release_notes.rst`). The hand-off views of the base in
+`handoff/spiht_enc/` are run 18's; those of the ECO revision in
+`handoff/spiht_enc_eco/` are still run 13's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, `func` and `shift`, SS, TT and FF, extracted | WNS >= 0 | worst +5.4 ps at SS in `func`; +137.0 ps TT, +198.6 ps FF; +383.8 ps at SS in `shift` | run 9, signoff `slack` |
-| Hold, both modes, every corner | >= 0 | worst +5.0 ps (FF); +11.7 ps SS, +9.1 ps TT in `func`, same in `shift` | run 9, signoff `slack` |
-| Slew, capacitance, fanout | Liberty and SDC | pass | run 9, signoff `electrical` |
-| Clock pin slew at TT | at most 60 ps | 48.4 ps | run 9, signoff `clocks` |
-| Port-register skew | within 5% or 30 ps | pass, 52.9 ps spread | run 9, signoff `clocks` |
-| clk register skew, SS and FF | 120 and 90 ps | 230.0 and 141.6 ps (fail) | run 9, `make check-clock` |
-| clk mean register insertion, SS and FF | 450 and 300 ps | 421.1 and 261.7 ps | run 9, `make check-clock` |
-| SRAM clock pin from the register mean | 75 ps | 90.4 ps SS, 80.5 ps FF (fail) | run 9, `make check-clock` |
-| clk and aclk insertion at port registers | within 20 ps | -22.1 ps at SS (fail), -7.9 ps at FF | run 9, `make check-clock` |
-| Static IR drop | at most 3% per rail | VDD 0.95%, VSS 1.01% | run 9, signoff `ir` |
-| Power on the workload | reported | 195.5 mW (174.5 mW in SRAMs) at TT | run 9, signoff `power` |
-| DRC, LVS, routing | clean | pass: 0 router violations, 0 opens or shorts, 0 deck violations (the deck ran on 120 of the die's 600 windows) | run 9, signoff `drc`, `lvs`, `routing` |
-| Gate-level bench, equivalence | pass | 24 of 24 runs, equal to synthesis | run 9, signoff `gatesim`, `equiv` |
-| Final netlist against RTL | equal | equal (6 of 6 items) | run 9, signoff `rtl` |
-| No block wire on M7 | none | none; reserved tracks empty | run 9 and run 11's database, `make check-m7` |
-| Setup with the top's wires on every reserved M7 track | >= 0 | +2.0 ps at SS in `func` (-3.4 ps), hold +5.3 ps (FF); no endpoint newly fails | run 12 on run 11's database, `make m7-study` |
+| Setup, `func` and `shift`, SS, TT and FF, extracted | WNS >= 0 | worst +15.2 ps at SS in `func` (`stall` to an SRAM's `addr_in`, estimate); +143.9 ps TT, +205.0 ps FF (`out_ready` to the output stage's clock gate); +380.0 ps at SS in `shift` | run 18, signoff `slack` |
+| Hold, both modes, every corner | >= 0 | worst +5.4 ps at FF (an SRAM's `wd_in`, estimate); +12.1 ps SS, +11.4 ps TT in `func` (record emit registers), same in `shift` | run 18, signoff `slack` |
+| Slew, capacitance, fanout | Liberty and SDC | pass | run 18, signoff `electrical` |
+| Clock pin slew at TT | at most 60 ps | 45.8 ps | run 18, signoff `clocks` |
+| Port-register skew | within 5% or 30 ps | pass, 31.2 ps spread (clk, SS) | run 18, signoff `clocks` |
+| clk register skew, SS and FF | 120 and 90 ps | 309.5 and 180.4 ps (fail) | run 18, `make check-clock` |
+| clk mean register insertion, SS and FF | 450 and 300 ps | 457.9 ps (fail) and 283.8 ps | run 18, `make check-clock` |
+| SRAM clock pin from the register mean | 75 ps | 65.2 ps SS, 56.0 ps FF, estimate | run 18, `make check-clock` |
+| clk and aclk insertion at port registers | within 20 ps | -22.9 ps at SS (fail), -9.5 ps at FF | run 18, `make check-clock` |
+| Static IR drop | at most 3% per rail | VDD 1.03%, VSS 1.09%, estimate | run 18, signoff `ir` |
+| Power on the workload | reported | 195.8 mW (174.5 mW in SRAMs) at TT, estimate | run 18, signoff `power` |
+| DRC, LVS, routing | clean | pass: 0 router violations, 0 opens or shorts, 0 deck violations (the deck ran on 120 of the die's 600 windows) | run 18, signoff `drc`, `lvs`, `routing` |
+| Gate-level bench, equivalence | pass | 24 of 24 runs, equal to synthesis | run 18, signoff `gatesim`, `equiv` |
+| Final netlist against RTL | equal | equal (6 of 6 items) | run 18, signoff `rtl` |
+| No block wire on M7 | none | none; reserved tracks empty | run 9 and run 11's database, `make check-m7`; not run on run 18's |
+| Setup with the top's wires on every reserved M7 track | >= 0 | +2.0 ps at SS in `func` (-3.4 ps), hold +5.3 ps (FF, estimate); no endpoint newly fails | run 12 on run 11's database, `make m7-study`; not run on run 18's |
 | Throughput, sustained | 8.0 coefficients per cycle | 8.000 | bench `workload` (signoff `bench_coefficients_per_cycle`) |
 | Coefficient-to-packer latency | at most 8 cycles | 7 cycles, every lane and slot | `make check-latency` |
 | Restructured packer against the reference, port trace | cycle-exact | equal on `workload` and `full`, in both revisions | `make check-trace`, `make check-trace-eco` |
 | Control outputs after reset, four-state | no X | none unknown | `make check-xprop` |
-| Scan shift through the 8 chains | every chain | every chain shifts on the routed netlist | run 9, `make check-scan` |
-| SLVT share | at most 32% of cells | 6.6% of 54,121 cells | run 9, `make check-mix` |
-| Utilization, scan netlist | 46%, 3:2 | 46.0% at the floorplan, 48.3% routed; core 289.44 x 193.05 um | run 9, `make check-util` |
-| Cells, sign-off count (buffers and ties aside) | within 1.5 x 96,000 | 42,930 | run 9, signoff `size` |
+| Scan shift through the 8 chains | every chain | every chain shifts on the routed netlist | run 18, `make check-scan` |
+| SLVT share | at most 32% of cells | 6.2% of 57,785 cells | run 18, `make check-mix` |
+| Utilization, scan netlist | 46%, 3:2 | 48.5% routed; core 289.44 x 193.05 um | run 18, `make check-util` |
+| Cells, sign-off count (buffers and ties aside) | within 1.5 x 96,000 | 42,930 | run 18, signoff `size` |
 | Coverage, lines and branches | 90% | 99.8% and 99.7% | signoff `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff `mutants`, run 11 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff `mutants`, run 18 |
 | Mutants, ECO revision | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff run signoff/spiht_enc_eco.toml --only lock,design,bench,coverage,mutants`, commit `97429c1` |
-| ECO disturbance | at most 400 cells | 393: 364 added, 17 resized, 12 moved | run 13, `8_eco_cells.txt`, `make -C flow check-eco-cells` |
-| ECO setup, both modes, every corner | WNS >= 0 | worst +1.9 ps at SS in `func` (the base's `out_ready` path); +134.8 ps TT, +198.6 ps FF | run 13, signoff `slack` |
-| ECO hold | >= 0 | +5.1 ps FF, +12.5 ps SS, +9.9 ps TT | run 13, signoff `slack` |
-| ECO routing, DRC, LVS, IR drop | clean, 3% | pass; VDD 0.95%, VSS 1.01% | run 13, signoff `routing`, `drc`, `lvs`, `ir` |
+| ECO disturbance | at most 400 cells | 393: 364 added, 17 resized, 12 moved | run 13 on run 11's base, `8_eco_cells.txt`, `make -C flow check-eco-cells` |
+| ECO setup, both modes, every corner | WNS >= 0 | worst +1.9 ps at SS in `func` (the base's `out_ready` path); +134.8 ps TT, +198.6 ps FF | run 13, signoff `slack`, before the SRAM check margin |
+| ECO hold | >= 0 | +5.1 ps FF, +12.5 ps SS, +9.9 ps TT, estimates | run 13, signoff `slack`, before the SRAM check margin |
+| ECO routing, DRC, LVS, IR drop | clean, 3% | pass; VDD 0.95%, VSS 1.01% (estimate) | run 13, signoff `routing`, `drc`, `lvs`, `ir` |
 | ECO coefficient-to-packer latency | at most 8 cycles | 7 cycles, every lane and slot, on `workload` and `full` (stall never high; a lane buffer full for 5,875 cycles of `full`) | `make check-latency-eco`, commit `7b51559` |
 | ECO clock tree against the budgets | as the base | register skew 246.5 ps SS, 141.6 ps FF; clk and aclk -22.0 ps at SS (fail, as the base) | run 13, `make check-clock` |
 
 ### Open items
 
+- The ECO revision has no sign-off under the current constraints (above).
+  The ECO stage's margins sit under the base's worst slack in the flow's
+  timing, so that the stage leaves the base's paths alone; they were set on
+  run 11's base and are to be set again on run 18's before the stage runs.
 - The clock tree misses the specification's budgets on the extracted
-  database: register skew 230 ps at SS against 120, and the SRAM clock pins
-  up to 90 ps from the register mean against 75 (run 9). Run 17 found the
-  cause (`runs/r17_clock_route.rst`): routed among the signals, the tree's
-  nets that cross the plane-buffer SRAM columns detour by up to 60 um, which
-  the M5 estimate that builds the tree cannot see. Routed alone, the same
-  tree stays within 20 ps of its estimate. The global route estimate tracks
-  the extracted skew within 17 ps at SS and 1 ps at FF. The flow on main now
-  builds run 10's a2 tree (memory branch feed, gated-branch balance, lockup
-  latch in its leaf) and routes the clock nets before the signals
-  (`flow/scripts/clock_first.tcl`). On run 17's placement that combination,
-  routed and extracted by the flow, passes `make check-clock`'s tree budgets
-  (skew 70.1 ps at SS and 45.8 ps at FF, SRAM offset 22.4 ps) and misses only
-  the balance (-24.3 ps, before the repair's trim). The block has not yet been rebuilt and
-  signed off with it, so the release and the figures above stay run 9's.
-- clk and aclk differ by 22.1 ps at SS at the port registers (limit 20).
-  The repair stage on main now trims the aclk chain against the
-  port-register means, as the check measures them. It has not yet run.
+  database: clk register skew 309.5 ps at SS and 180.4 ps at FF against
+  120 and 90 ps, and mean insertion 457.9 ps at SS against 450 (run 18).
+  Run 17 found the cause on release 1.0's tree, which run 18's flow builds
+  (`runs/r17_clock_route.rst`): routed among the signals, the tree's nets
+  that cross the plane-buffer SRAM columns detour by up to 60 um, which the
+  M5 estimate that builds the tree cannot see. Run 10's a2 tree with its
+  clock nets routed first passed the tree budgets on run 17's placement,
+  routed and extracted by the flow, but it was not built, repaired and
+  signed off from start to end; it stays in the study targets of
+  `flow/cts_study.mk`, and the production flow that built it is commit
+  `0706040`.
+- clk and aclk differ by 22.9 ps at SS at the port registers (limit 20,
+  run 18). The repair stage trims the aclk chain on the all-register means,
+  which sit about 20 ps from the port-register means.
 - The ECO stage runs each detailed route in an OpenROAD process of its own
   and, when the router stops with DRT-1231, starts the next attempt from
   the stage's own database with the nets around the pin stripped (commit
-  `00d9d09`, run 16). The stage on main also strips, before each route, the
-  nets on the M2-barred pins of unchanged cells within 0.5 um of a changed
-  cell, to remove the cause. That step has run only up to the first route
-  on run 17's base (494 nets), so whether the first route now finishes is
-  not known. The base's repair stage still retries a route in its own
-  session; it met no DRT-1231 in runs 9, 14, 15 and 17.
-- On run 15's base the ECO disturbance is 400, the specification's limit
-  itself (393 on run 11's base). The stage on main counts the disturbance
-  before every route and stops above the limit, with the margin printed
-  (seen to stop on a limit of 50 on run 17's base), but it does not yet
-  shape its repair to stay under it. The ECO's hold at FF is +1.0 ps on run
-  15's base. The release's ECO database (run 13) came from the stage as it
-  was before commit `00d9d09`, which was not rerun on run 11's base
-  (`runs/r16_eco.rst`).
-- The detailed placement's mirroring step did not repeat every time on the
-  same input (run 14), because OpenROAD visits nets of equal HPWL in
-  heap-address order. The placement stage on main replaces it with the same
-  pass with ties broken by net id (`flow/scripts/mirror_stable.tcl`), which
-  gave one database in every trial (run 17). Two whole builds of one commit
-  have not yet been compared.
-- The tree stage's log reports 1,292 hold buffers where its database holds
-  5,487 hold cells: the installed resizer sets its counter to zero whenever
-  it backs out a buffer (run 17). Hold cells are counted from the databases
-  in the run records.
-- The repair stage times the nets that it creates without parasitics, so a
-  second pass was needed to close hold. Extracting the changed nets within the
-  stage would make one pass enough.
-- The reserved-track study on the signed-off database (run 12) grounds the
-  coupling capacitance, so crosstalk from the top's buses is not analysed.
+  `00d9d09`, run 16). It also strips, before each route, the nets on the
+  M2-barred pins of unchanged cells within 0.5 um of a changed cell; that
+  step has run only up to the first route, on run 17's base (494 nets).
+- On run 15's base the ECO disturbance was 400, the specification's limit
+  itself (393 on run 11's base). The stage counts the disturbance before
+  every route and stops above the limit, but it does not shape its repair
+  to stay under it.
+- The detailed placement's mirroring now repeats on one input (run 17), but
+  two whole builds of one commit have not been compared.
+- The repair stage times the nets that it creates without parasitics, so
+  each pass can miss what the one before it changed; run 18 needed three
+  passes. Extracting the changed nets within the stage would make one pass
+  enough. In a session with both corners loaded, the flow reads the
+  `out_ready` path about 100 ps worse than a session with one corner
+  (run 18), and the repair stage's port buffer step moved `out_ready`'s
+  buffer on that figure; the cause was not traced.
+- The reserved-track study (run 12) ran on run 11's database and grounds
+  the coupling capacitance, so crosstalk from the top's buses is not
+  analysed, and it has not been run on run 18's database.
 - One mutant survives: an open-position mask bit that `make check-mask`
   proves equivalent; sign-off's own prover gives up on it.
-- The ECO revision's clock tree is the base's with the new flops joined to
-  its leaves, so it misses the same budgets (`make check-clock` on run 13's
-  database: register skew 246.5 ps at SS, clk and aclk -22.0 ps at SS).
 - In the ECO revision, mutant 104 (`tree_sequencer.sv`, `return_valid`
   stuck at 1) survives. With the stall held low, as the ECO top holds it,
   and `scan_en` free, `make check-return-valid` proves that the sequencer's
@@ -187,6 +143,15 @@ revisions (`doc/release_notes.rst`).
   is high, because they have no reset. Without a reset nothing is proven,
   and scan shift and capture are not modelled. The proof takes about 12
   minutes, so it is not part of `make test`.
+- The stage runner hashes the RTL files' absolute paths with the inputs'
+  content, so a second checkout that shares a build folder sees every stage
+  as changed, and `make -n` runs the stages whose recipes call `$(MAKE)`
+  (cts and final): in run 18 a dry run from a second checkout restamped
+  those two stages (`runs/r18_margin.rst`).
+- The tree stage's log reports fewer hold buffers than its database holds:
+  the installed resizer sets its counter to zero whenever it backs out a
+  buffer (run 17). Hold cells are counted from the databases in the run
+  records.
 
 ## Tools
 
@@ -197,9 +162,12 @@ pytest.
 
 ## Release
 
-Release 1.0 holds both revisions, each with its release sign-off, and their
-hand-off views in `handoff/`. `doc/release_notes.rst` gives the databases,
-commits and figures of each, and the open rows of `signoff/pending`.
+Release 1.0 holds both revisions, each with its release sign-off, signed
+off before the SRAM checks had their margin. `doc/release_notes.rst` gives
+the databases, commits and figures of each. The base's hand-off views in
+`handoff/spiht_enc/` are now run 18's, which has no release sign-off
+(`signoff run --release` was not run on it); release 1.0's are those of
+commit `a1853a2`.
 
 ## Test
 
@@ -230,10 +198,10 @@ This is what continuous integration runs (`.ci/run`). It runs:
 make signoff
 ```
 
-This rebuilds the block from a clean checkout to its GDS and through two
+This rebuilds the block from a clean checkout to its GDS and through three
 passes of the repair on the routed database (flow stages synth, floorplan,
-place, cts, grt, route, fill, final, repair, repair-final, repair2 and
-repair2-final), runs `signoff run signoff/spiht_enc.toml --out
+place, cts, grt, route, fill, final, repair, repair-final, repair2,
+repair2-final, repair3 and repair3-final), runs `signoff run signoff/spiht_enc.toml --out
 build/signoff/full` on the repaired database, and
 then the project's own checks on it: `check-scan`, `check-mix`, `check-clock`
 (clock tree budgets and the clk and aclk balance), `check-util`,
@@ -244,12 +212,15 @@ content of its inputs is unchanged, and each saves its database.
 The repair stage (`make repair`, `flow/scripts/repair_routed.tcl`) reads the
 final database with its extracted parasitics. It trims the aclk delay chain
 by swapping chain buffers to SLVT, buffers the register clock pins whose slew
-is over 55 ps at SS, repairs slew, hold and setup, legalizes only the new and
-resized cells with a free site on each side, reroutes only the nets that
-changed, and retries the detailed route after stripping the nets around any
-pin that the router cannot reach, then the whole block. `make repair-final`
-writes its GDS and reports. `make repair2` and `make repair2-final` run the
-same stage again on that result, with the first pass's new nets extracted.
+is over 55 ps at SS and the clock buffer and clock gate inputs over 250 ps,
+moves the buffer of any input port with under 20 ps of setup slack to the
+row edge nearest its pin, repairs slew, hold and setup, legalizes only the
+new, resized and moved cells with a free site on each side, reroutes only
+the nets that changed, and retries the detailed route after stripping the
+nets around any pin that the router cannot reach, then the whole block.
+`make repair-final` writes its GDS and reports. `make repair2` and `make
+repair3`, each with its `-final`, run the same stage again on the last
+result, with the last pass's new nets extracted.
 
 `make signoff` then runs `make signoff-eco`: the ECO stage on the repaired
 database (`make -C flow eco eco-final`, see `eco/README.md`), `signoff run

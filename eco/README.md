@@ -123,7 +123,7 @@ again only when its inputs change.
 
 `ECO_BASE_DB` names the database to patch. It defaults to the final database
 of the variant that the base is signed off on (`ECO_BASE_VARIANT`, now
-`repair2`), and a placed database serves for a trial, in which the routing
+`repair3`), and a placed database serves for a trial, in which the routing
 steps are left out. `ECO_CELL_LIMIT` (400) is the disturbance
 that the stage accepts.
 
