@@ -220,10 +220,10 @@ holds on the chip.
 
 The block's extraction, its SPEF files included, takes every reserved track as
 empty and nothing above M7. With the top's wires drawn on every reserved track
-of release 1.0's base database (run 11), setup at SS in ``func`` lost 3.4 ps
-(+5.4 to +2.0 ps) and hold moved by +0.3 to +0.6 ps, because M7 crosses the M6
-wires at right angles; no endpoint failed with them (runs record
-``r12_eco.rst``). The study has not been repeated on run 18's database. Flat
+of run 18's database (``make m7-study``), setup moved by +0.1 ps at SS and
+-1.2 ps at TT in ``func`` and hold by -0.7 ps at SS and -0.4 ps at TT,
+because M7 crosses the M6 wires at right angles; no endpoint fails with them
+(runs record ``r18_margin.rst``). Flat
 chip timing with the block's SPEF does not include this.
 
 Power

@@ -43,7 +43,8 @@ views' 50 ps. Main gives those checks the same 10% (commit ``7aebae9``).
 Run 18 (``r18_margin.rst``) rebuilt the base under it with release 1.0's
 flow, which commit ``912321c`` restores after the clock tree study, with the
 repeatable mirroring pass of commit ``8d163e0`` and two steps that commits
-``2849d90`` and ``124cf24`` add to the repair stage, and signed it off. The
+``2849d90`` and ``124cf24`` add to the repair stage and a third repair
+pass (commit ``ea9ca0e``), and signed it off, with ``--release`` too. The
 ECO revision has not yet been rebuilt on that base. Release 1.0 stands as
 above and is rebuilt from its commits; the base's hand-off views in
 ``handoff/spiht_enc/`` are now run 18's, and release 1.0's are those of

@@ -220,7 +220,6 @@ The static drop was 1.03% on VDD and 1.09% on VSS, power 195.8 mW at TT on
 note. Clock pin slew at TT peaked at 45.8 ps, the clk port registers
 spread 31.2 ps at SS (limit 50), and ``size`` counted 42,930 cells. The
 ``record`` check wrote the figures to ``runs/signoff.csv``.
-``signoff run --release`` was not run on this database.
 
 Own checks
 ==========
@@ -241,6 +240,12 @@ register mean, inside the 75 ps budget. The checks that read the RTL alone
 ``check-packer``) passed in the first ``make signoff-base`` of this run, on
 the same RTL.
 
+``make check-m7`` passed (no signal or clock shape on M7, the 1,519
+reserved tracks empty). ``make m7-study`` drew the top's wires on every
+reserved M7 track and ran ``slack`` on both databases: setup moved by +0.1
+ps at SS and -1.2 ps at TT in ``func``, hold by -0.7 ps at SS and -0.4 ps
+at TT, and no endpoint newly fails.
+
 Hand-off views
 ==============
 
@@ -257,7 +262,11 @@ Not run
 The ECO stage was not run on this base, so the ECO revision has no
 sign-off under the current constraints. Its margins in ``flow/eco.mk``
 (setup 30 ps, hold 4 ps) lie above the base's own worst slack in the
-flow's timing and must be set again before it runs. ``make check-m7``
-and ``make m7-study`` were not run on this database. ``signoff run
---release`` was not run.
+flow's timing and must be set again before it runs. ``signoff run signoff/spiht_enc.toml -j 8 --release --out
+build/signoff/release`` on the same database, on commit ``d327738`` with the
+record written above (07:16 to 07:41), gave::
+
+    SIGNOFF PASS spiht_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` passing 18 of 18 items.
 

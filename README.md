@@ -35,7 +35,9 @@ commit `7aebae9`, through three passes of the repair on the routed
 database (repair stage of commit `124cf24`, third pass of commit
 `ea9ca0e`). `signoff run signoff/spiht_enc.toml -j 8 --record` on its
 database gave **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt,
-levels, faults and record not applicable). Every own check passes except
+levels, faults and record not applicable), and `signoff run
+signoff/spiht_enc.toml -j 8 --release` after it gave **SIGNOFF PASS** (29
+passed; the record compared). Every own check passes except
 `check-clock`, which fails on the specification's clock tree budgets and
 the clk and aclk balance, both standing in `signoff/pending`. The base rows
 of the table below come from run 18, whose database the files of commit
@@ -69,8 +71,8 @@ Release 1.0 holds both revisions as signed off before the margin
 | DRC, LVS, routing | clean | pass: 0 router violations, 0 opens or shorts, 0 deck violations (the deck ran on 120 of the die's 600 windows) | run 18, signoff `drc`, `lvs`, `routing` |
 | Gate-level bench, equivalence | pass | 24 of 24 runs, equal to synthesis | run 18, signoff `gatesim`, `equiv` |
 | Final netlist against RTL | equal | equal (6 of 6 items) | run 18, signoff `rtl` |
-| No block wire on M7 | none | none; reserved tracks empty | run 9 and run 11's database, `make check-m7`; not run on run 18's |
-| Setup with the top's wires on every reserved M7 track | >= 0 | +2.0 ps at SS in `func` (-3.4 ps), hold +5.3 ps (FF, estimate); no endpoint newly fails | run 12 on run 11's database, `make m7-study`; not run on run 18's |
+| No block wire on M7 | none | none; reserved tracks empty | run 18, `make check-m7` |
+| Setup with the top's wires on every reserved M7 track | >= 0 | +15.3 ps at SS in `func` (+0.1 ps, estimate), +142.7 ps at TT (-1.2 ps); hold +11.4 ps at SS (-0.7 ps), +5.4 ps at FF (estimate); no endpoint newly fails | run 18, `make m7-study` |
 | Throughput, sustained | 8.0 coefficients per cycle | 8.000 | bench `workload` (signoff `bench_coefficients_per_cycle`) |
 | Coefficient-to-packer latency | at most 8 cycles | 7 cycles, every lane and slot | `make check-latency` |
 | Restructured packer against the reference, port trace | cycle-exact | equal on `workload` and `full`, in both revisions | `make check-trace`, `make check-trace-eco` |
@@ -129,9 +131,8 @@ Release 1.0 holds both revisions as signed off before the margin
   `out_ready` path about 100 ps worse than a session with one corner
   (run 18), and the repair stage's port buffer step moved `out_ready`'s
   buffer on that figure; the cause was not traced.
-- The reserved-track study (run 12) ran on run 11's database and grounds
-  the coupling capacitance, so crosstalk from the top's buses is not
-  analysed, and it has not been run on run 18's database.
+- The reserved-track study grounds the coupling capacitance, so crosstalk
+  from the top's buses is not analysed.
 - One mutant survives: an open-position mask bit that `make check-mask`
   proves equivalent; sign-off's own prover gives up on it.
 - In the ECO revision, mutant 104 (`tree_sequencer.sv`, `return_valid`
@@ -165,9 +166,9 @@ pytest.
 Release 1.0 holds both revisions, each with its release sign-off, signed
 off before the SRAM checks had their margin. `doc/release_notes.rst` gives
 the databases, commits and figures of each. The base's hand-off views in
-`handoff/spiht_enc/` are now run 18's, which has no release sign-off
-(`signoff run --release` was not run on it); release 1.0's are those of
-commit `a1853a2`.
+`handoff/spiht_enc/` are now run 18's, whose database has its release
+sign-off; release 1.0's are those of commit `a1853a2`. Run 18's base is not
+yet a release: the ECO revision has not been made on it.
 
 ## Test
 
