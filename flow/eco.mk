@@ -6,6 +6,7 @@ ECO_RTL_FILES  = $(sort $(wildcard $(ECO_RTL_DIR)/*.sv))
 ECO_BASE_HOME ?= $(WORK_HOME)
 ECO_BASE_VARIANT ?= repair3
 ECO_BASE_DB   ?= $(ECO_BASE_HOME)/results/asap7/spiht_enc/$(ECO_BASE_VARIANT)/6_final.odb
+ECO_BASE_SPEF ?= $(patsubst %.odb,%.spef,$(ECO_BASE_DB))
 ECO_BASE_TARGET ?= $(ECO_BASE_VARIANT)-final
 ECO_PATCH     ?= $(ECO_WORK)/patch
 
@@ -15,14 +16,14 @@ ECO_PATCH     ?= $(ECO_WORK)/patch
 ECO_CELL_LIMIT ?= 400
 
 # Repair margins in ps, and rounds of repair on the routed patch
-# Both margins lie under the base's own worst slack in the flow's timing
-# (setup +33.7 ps, hold +5.0 ps at FF, run 11), so that its paths are left
-# alone. The setup margin covers the difference between the flow's
-# extraction and sign-off's on the base's worst path (+33.7 against +5.4 ps,
-# run 11). A round follows while setup in the flow's timing is under the
-# margin less ECO_SETUP_SLACK_GAP, or hold or slew misses.
-ECO_SETUP_MARGIN ?= 30
-ECO_SETUP_SLACK_GAP ?= 10
+# Both margins lie under the base's own worst slack (setup +15.2 ps at SS,
+# hold +5.4 ps at FF, run 18's sign-off, both at SRAM inputs), so that its
+# paths are left alone. The stage's own timing of the base reads the same
+# figures, since it reads the base's SPEF before its constraints, as
+# sign-off does (eco_stage.tcl). A round follows while setup in the stage's
+# timing is under the margin less ECO_SETUP_SLACK_GAP, or hold or slew misses.
+ECO_SETUP_MARGIN ?= 10
+ECO_SETUP_SLACK_GAP ?= 5
 ECO_HOLD_MARGIN ?= 4
 ECO_REPAIR_ROUNDS ?= 3
 
@@ -99,10 +100,10 @@ ECO_RESULTS := $(WORK_HOME)/results/asap7/spiht_enc/eco
 
 eco: eco-patch
 	@$(STAGE) eco $(STAMPS)/eco $(ECO_RESULTS)/5_route.odb \
-	  $(ECO_PATCH)/stamp $(FLOW_DIR)/config.mk $(FLOW_DIR)/eco.mk $(SCRIPTS)/eco_stage.tcl $(SCRIPTS)/eco_procs.tcl \
+	  $(ECO_PATCH)/stamp $(ECO_BASE_SPEF) $(FLOW_DIR)/config.mk $(FLOW_DIR)/eco.mk $(SCRIPTS)/eco_stage.tcl $(SCRIPTS)/eco_procs.tcl \
 	  $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/stage_timing.tcl $(SDC) -- \
 	  $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=8_eco FLOW_VARIANT=eco \
-	  ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH_TCL=$(ECO_PATCH)/patch.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_BASE_DB=$(ECO_BASE_DB) ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_PATCH_TCL=$(ECO_PATCH)/patch.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
 	  ECO_SETUP_SLACK_GAP=$(ECO_SETUP_SLACK_GAP) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) \
 	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \

@@ -4,14 +4,22 @@ source $::env(FLOW_DIR)/scripts/stage_timing.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_DIR)/scripts/eco_procs.tcl
 
-# Load the base with the repair stage's constraints
+# Load the base with its extracted parasitics and the repair stage's constraints
+# The SPEF is read before the SDC as well as after it, as sign-off reads it:
+# the port budgets' reference register (at_mean_arrival) is chosen when the
+# SDC is read, and chosen from latencies without wires it can lie far from
+# the mean (82 ps late at SS on run 18's base, runs/r19_eco.rst).
 read_db $::env(ECO_BASE_DB)
+reload_spef $::env(ECO_BASE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC)
+reload_spef $::env(ECO_BASE_SPEF)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
+report_stage_timing eco_base
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -26,8 +34,6 @@ foreach net [$block getNets] {
 if {!$routed} {
   error "the ECO base $::env(ECO_BASE_DB) is not routed"
 }
-
-source $::env(FLOW_DIR)/scripts/eco_procs.tcl
 
 # Lay out the patch
 lassign [note_state] base_pins base_cells

@@ -18,8 +18,11 @@ foreach library $libraries {
 }
 read_db $::env(HANDOFF_DB)
 
-# Constrain as sign-off does, then read the parasitics
+# Read the parasitics, constrain as sign-off does, and read them again
+# The port budgets' reference register (at_mean_arrival) is chosen when the
+# SDC is read, so the wires must be there by then, as in sign-off's timing.
 progress "timing the interfaces with $::env(HANDOFF_MODE_SDC)"
+read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODE_SDC)
 read_spef $::env(HANDOFF_SPEF)
