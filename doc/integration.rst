@@ -298,7 +298,7 @@ registers, while the functional constraints bound these pins by
 ``make check-liberty`` times the block again at each corner and holds every
 arc to its own timing within 1 ps. In run 18 all three corners passed, each
 with 712 setup and hold arcs, 228 clock-to-output arcs and the clock tree
-arcs. The two tables below still give run 7's figures.
+arcs. The table below still gives run 7's figures.
 
 The views have two limits, which the check measures without judging them.
 The clock-to-output arcs leave out the resistance of the wire from each output
@@ -325,28 +325,31 @@ Interface slack
 functional budgets, with the constraints' drivers, loads and derates. Hold is
 checked against a budget of 0 ps after the mean arrival. In flat timing the
 chip's own paths replace the budgets, and these figures are what the block
-leaves them. The table gives run 7's figures in ps.
+leaves them. The table gives run 18's figures in ps, from ``make handoff``
+at commit ``00e976e``, which reads the parasitics before the constraints, as
+sign-off does, so that the budgets' reference register is the one sign-off
+takes.
 
 ===================  ======  =====  =====  =====
 Ports                Check   SS     TT     FF
 ===================  ======  =====  =====  =====
-``in_*`` inputs      setup   332.0  408.2  410.6
-``in_*`` inputs      hold    22.5   7.5    34.5
-``in_ready``         setup   148.4  254.9  355.6
-``in_ready``         hold    182.7  131.2  62.9
-``out_ready``        setup   62.0   189.5  219.5
-``out_ready``        hold    31.8   12.6   35.5
-``out_*`` outputs    setup   112.2  218.1  294.9
-``out_*`` outputs    hold    102.2  76.2   23.8
-``axi_*`` inputs     setup   687.0  777.4  825.2
-``axi_*`` inputs     hold    50.4   29.1   13.5
-``axi_*`` outputs    setup   756.1  819.3  855.6
-``axi_*`` outputs    hold    88.5   60.4   43.5
+``in_*`` inputs      setup   282.9  366.0  410.9
+``in_*`` inputs      hold    71.4   44.2   27.2
+``in_ready``         setup   316.3  394.5  435.5
+``in_ready``         hold    188.8  127.2  91.1
+``out_ready``        setup   31.9   143.9  205.0
+``out_ready``        hold    71.1   49.2   38.1
+``out_*`` outputs    setup   124.8  229.2  286.7
+``out_*`` outputs    hold    124.3  85.4   63.1
+``axi_*`` inputs     setup   677.1  771.0  820.4
+``axi_*`` inputs     hold    44.9   25.1   10.4
+``axi_*`` outputs    setup   750.9  816.7  854.0
+``axi_*`` outputs    hold    90.6   62.0   45.1
 ===================  ======  =====  =====  =====
 
-The tightest are the input hold figures, 7.5 ps at ``in_valid`` and 12.6 ps at
-``out_ready`` at TT, and the setup of ``out_ready`` at SS, whose path ends at
-the enable of the output stage's clock gate.
+The tightest are the input hold figures at FF, 10.4 ps at ``axi_awaddr[6]``
+and 27.2 ps at ``in_valid``, and the setup of ``out_ready`` at SS, 31.9 ps,
+whose path ends at the enable of the output stage's clock gate.
 
 Margin inside the block
 -----------------------
