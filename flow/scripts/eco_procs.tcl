@@ -625,20 +625,30 @@ proc load_for_repair {spef} {
 # buffers split have routes to every pin before the setup repair rebuffers.
 # With no incremental route open, the rebuffering crashed (a trial on the
 # base database, signal 11 in getPinGridPositions).
-proc repair_routed {spef} {
+#
+# A round repairs hold and setup only where the routed timing misses them
+# (parts, from missed_parts). In run 19 the patch's first round met setup
+# and hold, and one net missed its slew limit; the second round's hold
+# repair, with its margin, then added 12 hold buffers and its setup passes
+# 7 more cells, and the disturbance reached 417 before route 3.
+proc repair_routed {spef parts} {
   load_for_repair $spef
   if {[size_new_cells $::patch_cells] > 0} {
     load_for_repair $spef
   }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   report_worst eco_repair_design
-  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+  if {[dict get $parts hold]} {
+    unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+  }
   global_route -end_incremental
   global_route -start_incremental
-  size_new_cells_for_setup $::patch_cells 0
-  repair_setup_passes $spef
+  if {[dict get $parts setup]} {
+    size_new_cells_for_setup $::patch_cells 0
+    repair_setup_passes $spef
+  }
 }
 
 # Repair setup in passes, each on the extracted wires of the nets that the
@@ -685,9 +695,17 @@ proc report_worst {tag} {
     -digits 1 -fields {slew cap fanout} -format full_clock_expanded
 }
 
-# Tell whether setup misses the margin less the gap, or hold or slew misses
-proc missed {} {
+# Tell which of setup (under the margin less the gap), hold and slew miss
+proc missed_parts {} {
   set setup_floor [expr {($::env(ECO_SETUP_MARGIN) - $::env(ECO_SETUP_SLACK_GAP)) * 1e-12}]
-  return [expr {[sta::worst_slack_scene slow max] < $setup_floor || [sta::worst_slack_scene slow min] < 0
-                || [sta::worst_slack_scene fast min] < 0 || [sta::max_slew_violation_count] > 0}]
+  return [dict create setup [expr {[sta::worst_slack_scene slow max] < $setup_floor}] \
+    hold [expr {[sta::worst_slack_scene slow min] < 0 || [sta::worst_slack_scene fast min] < 0}] \
+    slew [expr {[sta::max_slew_violation_count] > 0}]]
+}
+
+# Tell whether any of them misses
+proc missed {} {
+  set parts [missed_parts]
+  puts "ECO misses: setup [dict get $parts setup], hold [dict get $parts hold], slew [dict get $parts slew]"
+  return [expr {[dict get $parts setup] || [dict get $parts hold] || [dict get $parts slew]}]
 }

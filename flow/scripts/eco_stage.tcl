@@ -61,13 +61,15 @@ report_stage_timing eco_patch
 report_worst eco_patch
 
 # Repair on the extracted wires, route the repair and time it again
-# A second round takes whatever the first one's routes left.
+# A second round takes whatever the first one's routes left, and each round
+# repairs only what misses (repair_routed).
 set round 1
 set spef 8_eco_patch
 while {[missed] && $round <= $::env(ECO_REPAIR_ROUNDS)} {
+  set parts [missed_parts]
   lassign [note_state] round_pins round_cells
   global_route -start_incremental
-  repair_routed $::env(RESULTS_DIR)/$spef.spef
+  repair_routed $::env(RESULTS_DIR)/$spef.spef $parts
   set placed [place_changed $round_cells]
   puts "ECO repair $round: $placed cells added or resized"
   check_disturbance $base_cells

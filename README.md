@@ -127,10 +127,20 @@ Release 1.0 holds both revisions as signed off before the margin
 - The repair stage times the nets that it creates without parasitics, so
   each pass can miss what the one before it changed; run 18 needed three
   passes. Extracting the changed nets within the stage would make one pass
-  enough. In a session with both corners loaded, the flow reads the
-  `out_ready` path about 100 ps worse than a session with one corner
-  (run 18), and the repair stage's port buffer step moved `out_ready`'s
-  buffer on that figure; the cause was not traced.
+  enough.
+- The repair stage and the final stage's timing report read the
+  constraints before the extracted parasitics, so the port budgets take a
+  reference register (`at_mean_arrival`) chosen from latencies without
+  wires. On run 18's final database, a session in that order with both
+  corners loaded took a register 82 ps later than the mean clock arrival
+  at SS and read the `out_ready` path at -55.2 ps, as the flow's final
+  report did; with the parasitics read first, as sign-off reads them, the
+  same session read +15.2 ps, sign-off's figure (`runs/r19_eco.rst`). The
+  repair stage's port buffer step moved `out_ready`'s buffer on such a
+  figure in run 18. The
+  ECO stage and the hand-off's interface slack read the parasitics first
+  (commit `00e976e`). The base's stages are left as run 18 ran them, since
+  a change to them rebuilds the base.
 - The reserved-track study grounds the coupling capacitance, so crosstalk
   from the top's buses is not analysed.
 - One mutant survives: an open-position mask bit that `make check-mask`

@@ -164,36 +164,41 @@ again on other patterns and must equal the ECO netlist at every end point.
 
 ### The stage
 
-`flow/scripts/eco_stage.tcl` removes the fillers, applies the patch and
-legalizes only the new cells, with every base cell locked and one free site
-on each side of each new cell. It strips the wires of every net whose pins
-changed or whose cells moved, gives them new guides by incremental global
-route, and runs the detailed router, which keeps the wires of the other nets
-unless one breaks a rule beside a new wire. Each detailed route runs in an
-OpenROAD process of its own on the database that the stage writes just
-before it, and the stage then takes every signal net's wire from the
-database that process wrote (checked net by net for equal length and shape
-count). When the router stops with DRT-1231, the stage throws that process
-away, strips the nets of every cell within 2 um of the named pin, gives them
-new guides and routes again in a new process, up to `ECO_ROUTE_ATTEMPTS`
-(3) times. A second route in the same session, as the stage did up to
-run 15, starts from the router's own copy of the design, which still holds
-the unwritten wires of the route that stopped; run 15's second attempt
-began with 21,991 violations over the whole die. The router raises
-DRT-1231, as its source reads, when a search-and-repair worker rips up a net
-whose wire meets a pin inside the worker while every access point of that
-pin lies outside it; the scan flops' SE, D and SI pins each have an M2 bar
-of up to 1 um, and run 15's base wire on `tag2_header[0]` SE ends on the far
-end of that bar from the pin's access point on M1. The base's repair stage
-still retries in its own session; it met no DRT-1231 in runs 9, 14 and 15. It then
-writes the database and extracts it in a separate OpenROAD process, because
-OpenRCX orders each net's wires and drops the router's patch shapes from
-the database that it extracts. Before the patch is routed (on placement
-estimates) and at the start of each repair round (on the extracted wires),
-every new cell whose nets are slower than 320 ps less the slew margin
-(`ECO_SLEW_LIMIT`, `SLEW_MARGIN`) takes the next stronger master of its
-family until they are not, since a new cell counts once whatever its size
-and a slew buffer counts as another cell.
+`flow/scripts/eco_stage.tcl` loads the base with its extracted parasitics
+(`ECO_BASE_SPEF`, the base's `6_final.spef`) read before the constraints and
+again after them, as sign-off reads them: the port budgets' reference
+register is chosen when the SDC is read (`at_mean_arrival`), and chosen from
+latencies without wires it can lie far from the mean clock arrival. It times
+the base (`eco_base` in `stage_timing.txt`), then removes the fillers,
+applies the patch and legalizes only the new cells, with every base cell
+locked and one free site on each side of each new cell. It strips the wires
+of every net whose pins changed or whose cells moved, gives them new guides
+by incremental global route, and runs the detailed router, which keeps the
+wires of the other nets unless one breaks a rule beside a new wire. Each
+detailed route runs in an OpenROAD process of its own on the database that
+the stage writes just before it, and the stage then takes every signal net's
+wire from the database that process wrote (checked net by net for equal
+length and shape count). When the router stops with DRT-1231, the stage
+throws that process away, strips the nets of every cell within 2 um of the
+named pin, gives them new guides and routes again in a new process, up to
+`ECO_ROUTE_ATTEMPTS` (3) times. A second route in the same session, as the
+stage did up to run 15, starts from the router's own copy of the design,
+which still holds the unwritten wires of the route that stopped; run 15's
+second attempt began with 21,991 violations over the whole die. The router
+raises DRT-1231, as its source reads, when a search-and-repair worker rips
+up a net whose wire meets a pin inside the worker while every access point
+of that pin lies outside it; the scan flops' SE, D and SI pins each have an
+M2 bar of up to 1 um, and run 15's base wire on `tag2_header[0]` SE ends on
+the far end of that bar from the pin's access point on M1. The base's repair
+stage still retries in its own session; it met no DRT-1231 in runs 9, 14 and
+15. It then writes the database and extracts it in a separate OpenROAD
+process, because OpenRCX orders each net's wires and drops the router's
+patch shapes from the database that it extracts. Before the patch is routed
+(on placement estimates) and at the start of each repair round (on the
+extracted wires), every new cell whose nets are slower than 320 ps less the
+slew margin (`ECO_SLEW_LIMIT`, `SLEW_MARGIN`) takes the next stronger master
+of its family until they are not, since a new cell counts once whatever its
+size and a slew buffer counts as another cell.
 
 Before every detailed route, the stage also strips the nets on the M2 pins
 of the unchanged cells beside the change and gives them new guides, so that
@@ -226,16 +231,18 @@ base), so whether the first route now finishes without DRT-1231, and what
 the extra nets cost it, is not yet known.
 
 A repair round runs while setup is under `ECO_SETUP_MARGIN` less
-`ECO_SETUP_SLACK_GAP` (30 less 10 ps), or hold or slew misses, in up to
+`ECO_SETUP_SLACK_GAP` (10 less 5 ps), or hold or slew misses, in up to
 `ECO_REPAIR_ROUNDS` rounds (3). It repairs slew, hold (margin
-`ECO_HOLD_MARGIN`, 4 ps) and setup (margin 30 ps) on the extracted
+`ECO_HOLD_MARGIN`, 4 ps) and setup (margin 10 ps) on the extracted
 parasitics, and each round is placed, routed and extracted like the patch.
 The setup repair runs in up to `ECO_SETUP_PASSES` passes (6). Each pass reads
 the SPEF again, since the resizer estimates the nets of a resized cell from
 placement, which put the decoders' long nets at a fraction of their load.
 It neither removes base buffers nor clones gates, since each removed or
-added cell counts. The setup margin lies below the base's own worst slack in
-the flow's timing (+33.7 ps), so that the base's paths are left alone.
+added cell counts. Both margins lie below the base's own worst slack, setup
++15.2 ps at SS and hold +5.4 ps at FF (run 18, both at SRAM inputs), which
+the stage's timing of the base reads as sign-off does, so that the base's
+paths are left alone.
 
 The disturbance is the number of cells added, removed, resized and moved
 since the base, and a cell that is both resized and moved counts twice. The
