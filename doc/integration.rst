@@ -18,8 +18,9 @@ The small views are kept in ``handoff/spiht_enc/`` and
 the SHA-256 of every view, the large ones included. Take the views of one
 manifest together. The views of ``spiht_enc`` were written from run 18's
 database, and ``make check-liberty`` on them passed: every arc within 1 ps
-of the block's own timing at SS, TT and FF. Those of ``spiht_enc_eco`` are
-run 13's (see Revisions).
+of the block's own timing at SS, TT and FF. Those of ``spiht_enc_eco`` were
+written from run 19's database, and ``make check-liberty`` on them passed
+the same way (see Revisions).
 
 ===============================  ==================================================
 View                             Use
@@ -118,7 +119,8 @@ nominal delays without derates. Your driver's delay and the slope that it
 gives the pin come on top. With the SDC's ``BUFx4_ASAP7_75t_R`` at the pins
 and the derates, ``make check-clock`` on sign-off's parasitics read a mean
 register arrival of 457.9 ps on ``clk`` and 461.7 ps on ``aclk`` at SS in
-run 18. Run 13's rows are the ECO revision's, on release 1.0's base.
+run 18, and 460.3 ps on ``clk`` and 461.7 ps on ``aclk`` in the ECO
+revision (run 19). Run 19's rows are the ECO revision's, on run 18's base.
 
 ===  ======  ========  =============  =========  =============
 Run  Corner  Clock     Earliest (ps)  Mean (ps)  Latest (ps)
@@ -129,9 +131,9 @@ Run  Corner  Clock     Earliest (ps)  Mean (ps)  Latest (ps)
 18   TT      ``aclk``  312.4          322.2      333.7
 18   FF      ``clk``   227.3          269.5      418.4
 18   FF      ``aclk``  256.7          264.1      272.7
-13   SS      ``clk``   323.4          388.4      583.2
-13   TT      ``clk``   248.9          298.8      431.0
-13   FF      ``clk``   205.8          247.9      344.7
+19   SS      ``clk``   355.6          427.1      692.2
+19   TT      ``clk``   275.5          327.5      521.7
+19   FF      ``clk``   227.4          270.9      425.6
 ===  ======  ========  =============  =========  =============
 
 Clock pin slew
@@ -170,12 +172,16 @@ ps on run 18's database, with the slew of ``clk`` in the rows and of
 You must keep the slew of ``aclk`` at the block's pin no more than 30 ps
 above that of ``clk`` at FF, where hold is at least +1.0 ps. Within 10 ps
 of each other, hold stays at +2.2 ps or more. A slower ``clk`` than
-``aclk`` costs nothing. The ECO revision's study (run 13, on release 1.0's
-base and before the SRAM check margin) was within 0.1 ps of release 1.0's
-base and has not been repeated.
+``aclk`` costs nothing. In the ECO revision (run 19) the worst hold at FF
+with the constraints' driver is +3.5 ps, on a register path
+(``u_stream_concat.next_start[4]``), and the same rule holds: with
+``aclk`` no more than 30 ps above ``clk``, hold is at least +1.1 ps, and
+within 10 ps of each other at least +2.3 ps. At 10 and 60 ps it reads
+-0.8 ps. Setup stays at +14.1 ps or more at SS and +167.7 ps at TT, and
+hold at +15.8 ps at SS and +13.1 ps at TT.
 
 The ECO revision's 12 new flops, the live truncation plane's 4 and the 8 record fields,
-join the base's leaves: the ECO database holds 11,352 scan flops (run 13,
+join the base's leaves: the ECO database holds 11,352 scan flops (run 19,
 ``make check-scan``) and the base's 11,340.
 
 Resets
@@ -388,9 +394,8 @@ behind ``in_ready``, adds the live truncation plane, gates every lane's buffer
 writes and feeds the header field, and its repair adds and resizes cells.
 Use each revision's own Liberty, netlist and SPEF, and never mix the views of
 two manifests. The ECO revision's views in ``handoff/spiht_enc_eco/`` come
-from run 13's ECO database, made on release 1.0's base and signed off there
-before the SRAM checks had their margin (runs record ``r13_eco.rst``): its
-worst setup slack is +1.9 ps at SS in ``func`` and its worst hold slack
-+5.1 ps at FF, an estimate. The ECO revision has not yet been made on run
-18's base or signed off under the current constraints. Its pin list equals
-the base's, and ``make check-liberty`` passed on its views.
+from run 19's ECO database, made on run 18's base and signed off under the
+same constraints (runs record ``r19_eco.rst``): its worst setup slack is
++14.1 ps at SS in ``func`` and its worst hold slack +3.5 ps at FF, both on
+register paths that touch no SRAM. Its pin list equals the base's, and
+``make check-liberty`` passed on its views.

@@ -61,6 +61,9 @@ Run  Commit      Lanes  Stage         Cells   WNS (ps)  TNS      Hold (ps)  Over
 18   2849d90     14     repair 2      \-      +15.2     0        +2.5       0         0       \-
 18   124cf24     14     repair 2      \-      -46.5     -46.5    -3.6       0         0       \-
 18   ea9ca0e     14     repair 3      42,930  +15.2     0        +12.1      0         0       \-
+19   00e976e     14     ECO patch     \-      -112.1    -2353.4  -7.1       \-        0       \-
+19   00e976e     14     ECO round 1   385     +14.1     0        +15.8      \-        0       \-
+19   0b0547c     14     ECO round 2   387     +14.1     0        +15.8      \-        0       \-
 ===  ==========  =====  ============  ======  ========  =======  =========  ========  ======  ==========
 
 Cells are all cells of the synthesized netlist, SRAMs and clock gates
@@ -152,11 +155,14 @@ Records: ``r01_first_place.rst``, ``r02_sizing.rst``, ``r03_place.rst``,
 ``r04_cts_grt.rst``, ``r06_route.rst``, ``r07_signoff.rst``,
 ``r08_m7_tracks.rst``, ``r09_closure.rst``, ``r10_clock_tree.rst``,
 ``r11_eco.rst``, ``r12_eco.rst``, ``r13_eco.rst``, ``r14_clean.rst``,
-``r15_clean.rst``, ``r16_eco.rst``, ``r17_clock_route.rst``.
+``r15_clean.rst``, ``r16_eco.rst``, ``r17_clock_route.rst``,
+``r18_margin.rst``, ``r19_eco.rst``.
 
-``signoff.csv`` holds the main figures of run 9's whole sign-off run, written
-by ``signoff run signoff/spiht_enc.toml --record``; the sign-off check
-``record`` compares later runs with it.
+``signoff.csv`` holds the main figures of run 18's whole sign-off run of the
+base and run 19's of the ECO revision, written by ``signoff run
+signoff/spiht_enc.toml --record`` and ``signoff run
+signoff/spiht_enc_eco.toml --record``; the sign-off check ``record``
+compares later runs with it.
 
 Run 18 rebuilt the base from an empty build folder under the constraints of
 commit 7aebae9, which give the SRAMs' setup and hold checks the same 10% as
@@ -168,3 +174,10 @@ ea9ca0e. From then on the flow's setup figure is the ``out_ready`` path,
 which a session with one corner loaded reads about 100 ps better. The last row's
 WNS and hold are sign-off's at SS, and its cells are sign-off's count.
 
+Run 19 made the ECO revision on run 18's database (``r19_eco.rst``). Its
+rows are the ECO stage's figures, which read the base's SPEF before the
+constraints and give sign-off's figures on the base; the cells column is
+the disturbance. Round 1 of commit 00e976e was followed by a second round
+that stopped at 417 cells, and commit 0b0547c ran the stage again from the
+start, equal up to round 1, with a second round that repaired the one slew
+miss alone. Sign-off read setup +14.1 ps at SS and hold +3.5 ps at FF.

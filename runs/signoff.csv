@@ -17,16 +17,16 @@ spiht_enc,timed_endpoints,49574
 spiht_enc,wire_length_um,477280
 spiht_enc_eco,bench_coefficients_per_cycle,8
 spiht_enc_eco,bench_zero_stall_in_ready_cycles,999
-spiht_enc_eco,cell_area_um2,8560.59
+spiht_enc_eco,cell_area_um2,8860.79
 spiht_enc_eco,core_area_um2,55876.4
 spiht_enc_eco,die_area_um2,56923.2
 spiht_enc_eco,excepted_endpoints,306
 spiht_enc_eco,exceptions,14
-spiht_enc_eco,hold_slack_ns,0.005111
+spiht_enc_eco,hold_slack_ns,0.003527
 spiht_enc_eco,max_delays_ns,11.5
 spiht_enc_eco,period_ns,1
-spiht_enc_eco,power_mw,195.51
-spiht_enc_eco,setup_slack_ns,0.001939
+spiht_enc_eco,power_mw,195.811
+spiht_enc_eco,setup_slack_ns,0.014139
 spiht_enc_eco,synth_cells,46268
 spiht_enc_eco,timed_endpoints,49622
-spiht_enc_eco,wire_length_um,472187
+spiht_enc_eco,wire_length_um,483809

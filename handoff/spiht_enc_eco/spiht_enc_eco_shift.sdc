@@ -41,8 +41,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Give the memories 10%, because their views are typical only
+# The margin covers their delays and their setup and hold checks. OpenSTA
+# scales a hold check by the early factor and a setup check by the late
+# one, so both checks take 1.10: 55 ps for the views' 50.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_*]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -43,17 +43,19 @@ the clk and aclk balance, both standing in `signoff/pending`. The base rows
 of the table below come from run 18, whose database the files of commit
 `ea9ca0e` build.
 
-**ECO revision.** The ECO revision has no sign-off under the current
-constraints. Its release sign-off (run 13, release 1.0) timed the SRAM
-checks at the views' 50 ps, and its ECO stage has not yet run on run 18's
-base (`signoff/pending`, row `eco_sram_check_margin`). The ECO rows of the
-table are run 13's, under the constraints before the margin, and are marked
-so.
+**ECO revision.** Run 19 (`runs/r19_eco.rst`) made the ECO on run 18's
+database with the ECO stage of commit `0b0547c`, 387 cells disturbed
+against the specification's 400. `make signoff-eco SIGNOFF_FLAGS="-j 8
+--record"` gave **SIGNOFF PASS** (29 passed; antenna, rebuilt, levels,
+faults and record not applicable) for `signoff run
+signoff/spiht_enc_eco.toml`, and every own check passes except
+`check-clock`, as in the base. `signoff run signoff/spiht_enc_eco.toml -j 8
+--release` after it gave **SIGNOFF PASS** (30 passed; the record
+compared). The ECO rows of the table below come from run 19, whose database
+the files of commit `0b0547c` build.
 
-Release 1.0 holds both revisions as signed off before the margin
-(`doc/release_notes.rst`). The hand-off views of the base in
-`handoff/spiht_enc/` are run 18's; those of the ECO revision in
-`handoff/spiht_enc_eco/` are still run 13's.
+The hand-off views in `handoff/spiht_enc/` and `handoff/spiht_enc_eco/`
+are run 18's and run 19's (Release, below).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -83,20 +85,18 @@ Release 1.0 holds both revisions as signed off before the margin
 | Cells, sign-off count (buffers and ties aside) | within 1.5 x 96,000 | 42,930 | run 18, signoff `size` |
 | Coverage, lines and branches | 90% | 99.8% and 99.7% | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff `mutants`, run 18 |
-| Mutants, ECO revision | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff run signoff/spiht_enc_eco.toml --only lock,design,bench,coverage,mutants`, commit `97429c1` |
-| ECO disturbance | at most 400 cells | 393: 364 added, 17 resized, 12 moved | run 13 on run 11's base, `8_eco_cells.txt`, `make -C flow check-eco-cells` |
-| ECO setup, both modes, every corner | WNS >= 0 | worst +1.9 ps at SS in `func` (the base's `out_ready` path); +134.8 ps TT, +198.6 ps FF | run 13, signoff `slack`, before the SRAM check margin |
-| ECO hold | >= 0 | +5.1 ps FF, +12.5 ps SS, +9.9 ps TT, estimates | run 13, signoff `slack`, before the SRAM check margin |
-| ECO routing, DRC, LVS, IR drop | clean, 3% | pass; VDD 0.95%, VSS 1.01% (estimate) | run 13, signoff `routing`, `drc`, `lvs`, `ir` |
-| ECO coefficient-to-packer latency | at most 8 cycles | 7 cycles, every lane and slot, on `workload` and `full` (stall never high; a lane buffer full for 5,875 cycles of `full`) | `make check-latency-eco`, commit `7b51559` |
-| ECO clock tree against the budgets | as the base | register skew 246.5 ps SS, 141.6 ps FF; clk and aclk -22.0 ps at SS (fail, as the base) | run 13, `make check-clock` |
+| Mutants, ECO revision | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | run 19, signoff `mutants` |
+| ECO disturbance | at most 400 cells | 387: 369 added, 10 resized, 8 moved | run 19 on run 18's base, `8_eco_cells.txt`, `make -C flow check-eco-cells` |
+| ECO setup, both modes, every corner | WNS >= 0 | worst +14.1 ps at SS in `func` (lane 10 `seg_done` through the patch to lane 1 `seg_bits[13]`); +143.5 ps TT, +204.4 ps FF (`out_ready` to the output stage's clock gate); +380.6 ps at SS in `shift` | run 19, signoff `slack` |
+| ECO hold, both modes, every corner | >= 0 | worst +3.5 ps at FF (a record's `start[92]` to `next_start[4]`); +15.8 ps SS, +13.3 ps TT | run 19, signoff `slack` |
+| ECO routing, DRC, LVS, IR drop | clean, 3% | pass; VDD 1.03%, VSS 1.09% (estimate) | run 19, signoff `routing`, `drc`, `lvs`, `ir` |
+| ECO power on the workload | reported | 195.8 mW (174.5 mW in SRAMs) at TT, estimate | run 19, signoff `power` |
+| ECO coefficient-to-packer latency | at most 8 cycles | 7 cycles, every lane and slot, on `workload` and `full` (stall never high; a lane buffer full for 5,875 cycles of `full`) | run 19, `make check-latency-eco` |
+| ECO scan, SLVT share, utilization | as the base | 11,352 scan flops, every chain shifts; SLVT 6.3% of 58,154 cells; 48.53% | run 19, `make check-scan`, `check-mix`, `check-util` |
+| ECO clock tree against the budgets | as the base | register skew 322.7 ps SS, 186.7 ps FF; mean insertion 460.3 ps SS; clk and aclk -20.3 ps at SS (fail, as the base); SRAM clock pins within 63.0 ps of the register mean (estimate) | run 19, `make check-clock` |
 
 ### Open items
 
-- The ECO revision has no sign-off under the current constraints (above).
-  The ECO stage's margins sit under the base's worst slack in the flow's
-  timing, so that the stage leaves the base's paths alone; they were set on
-  run 11's base and are to be set again on run 18's before the stage runs.
 - The clock tree misses the specification's budgets on the extracted
   database: clk register skew 309.5 ps at SS and 180.4 ps at FF against
   120 and 90 ps, and mean insertion 457.9 ps at SS against 450 (run 18).
@@ -116,12 +116,18 @@ Release 1.0 holds both revisions as signed off before the margin
   and, when the router stops with DRT-1231, starts the next attempt from
   the stage's own database with the nets around the pin stripped (commit
   `00d9d09`, run 16). It also strips, before each route, the nets on the
-  M2-barred pins of unchanged cells within 0.5 um of a changed cell; that
-  step has run only up to the first route, on run 17's base (494 nets).
-- On run 15's base the ECO disturbance was 400, the specification's limit
-  itself (393 on run 11's base). The stage counts the disturbance before
-  every route and stops above the limit, but it does not shape its repair
-  to stay under it.
+  M2-barred pins of unchanged cells within 0.5 um of a changed cell. In
+  run 19 its three routes each took one attempt and met no DRT-1231
+  (519, 129 and 5 nets stripped).
+- The ECO disturbance is 387 on run 18's base (393 on run 11's and 400,
+  the specification's limit itself, on run 15's). The stage counts the
+  disturbance before every route and stops above the limit, and a round
+  repairs hold and setup only where they miss, but it does not shape its
+  repair to stay under the limit: run 19's first attempt, which repaired
+  everything in every round, stopped at 417 cells.
+- The ECO revision's worst hold slack is +3.5 ps at FF on a register
+  path, under the stage's hold margin of 4 ps: the stage repairs hold only
+  when it misses.
 - The detailed placement's mirroring now repeats on one input (run 17), but
   two whole builds of one commit have not been compared.
 - The repair stage times the nets that it creates without parasitics, so
@@ -173,12 +179,12 @@ pytest.
 
 ## Release
 
-Release 1.0 holds both revisions, each with its release sign-off, signed
-off before the SRAM checks had their margin. `doc/release_notes.rst` gives
-the databases, commits and figures of each. The base's hand-off views in
-`handoff/spiht_enc/` are now run 18's, whose database has its release
-sign-off; release 1.0's are those of commit `a1853a2`. Run 18's base is not
-yet a release: the ECO revision has not been made on it.
+Release 1.1 holds run 18's base and run 19's ECO revision, each with its
+release sign-off under the SRAM check margin; its hand-off views are those
+in `handoff/`. Release 1.0 holds both revisions signed off before the SRAM
+checks had their margin, and its hand-off views are those of commit
+`a1853a2`. `doc/release_notes.rst` gives the databases, commits and figures
+of each.
 
 ## Test
 

@@ -226,15 +226,18 @@ ECO route: 494 nets of unchanged cells within 0.5 um of a changed cell stripped
 ```
 
 The recovery from DRT-1231 stays in place for any pin that these nets miss.
-The stripping has been run only up to the first route's start (run 17's
-base), so whether the first route now finishes without DRT-1231, and what
-the extra nets cost it, is not yet known.
+In run 19, on run 18's base, the stage stripped 519, 129 and 5 nets before
+its three routes, and each route took one attempt and met no DRT-1231.
 
 A repair round runs while setup is under `ECO_SETUP_MARGIN` less
 `ECO_SETUP_SLACK_GAP` (10 less 5 ps), or hold or slew misses, in up to
-`ECO_REPAIR_ROUNDS` rounds (3). It repairs slew, hold (margin
-`ECO_HOLD_MARGIN`, 4 ps) and setup (margin 10 ps) on the extracted
-parasitics, and each round is placed, routed and extracted like the patch.
+`ECO_REPAIR_ROUNDS` rounds (3). It repairs slew, then hold (margin
+`ECO_HOLD_MARGIN`, 4 ps) if hold misses and setup (margin 10 ps) if setup
+is under the floor, on the extracted parasitics, and each round is placed,
+routed and extracted like the patch. A repair of what already meets would
+spend the disturbance limit on paths that need nothing: in run 19 a round
+taken for one net over its slew limit added 19 cells by its hold and setup
+repairs, and the count reached 417.
 The setup repair runs in up to `ECO_SETUP_PASSES` passes (6). Each pass reads
 the SPEF again, since the resizer estimates the nets of a resized cell from
 placement, which put the decoders' long nets at a fraction of their load.
@@ -280,19 +283,30 @@ can be judged with, for example, `-D eco_odb=... -D base_odb=...`.
 
 ### Results
 
-The run records in `runs/` give the figures of each run of the stage. On the
-signed-off base (run 11's database), run 11's stage stopped in its first
-repair round and run 12's first attempt in its second (both RSZ-0074). Run
-12's second attempt ran three rounds and missed setup by 15.8 ps, and its
-database had lost the router's patch shapes. Run 13 (commit `168a4f4`,
-`runs/r13_eco.rst`) met the margin in one round:
+The run records in `runs/` give the figures of each run of the stage. Run
+19 (commit `0b0547c`, `runs/r19_eco.rst`) made the ECO on run 18's base,
+under the constraints that give the SRAMs' setup and hold checks their
+10%:
 
-| Step | Setup WNS (ps) | TNS (ps) | Hold SS / FF (ps) |
-|---|---|---|---|
-| routed patch | -118.9 | -856.9 | -35.1 / -66.7 |
-| round 1 | +32.0 | 0 | +12.5 / +5.1 |
+| Step | Setup WNS (ps) | TNS (ps) | Hold SS / FF (ps) | Disturbance |
+|---|---|---|---|---|
+| base | +15.2 | 0 | +12.1 / +5.4 | \- |
+| routed patch | -112.1 | -2,353.4 | -7.1 / -21.3 | 322 |
+| round 1 | +14.1 | 0 | +15.8 / +4.1 | 385 |
+| round 2 (slew only) | +14.1 | 0 | +15.8 / +3.5 | 387 |
 
-The disturbance is 393 cells (364 added, 17 resized, 12 moved; limit 400).
-`signoff run signoff/spiht_enc_eco.toml --record` on the result gives
-SIGNOFF PASS, with setup +1.9 ps at SS on the base's `out_ready` path and
-hold +5.1 ps at FF.
+The disturbance is 387 cells (369 added, 10 resized, 8 moved; limit 400).
+`make signoff-eco SIGNOFF_FLAGS="-j 8 --record"` on the result gives
+SIGNOFF PASS, with setup +14.1 ps at SS and hold +3.5 ps at FF, both on
+register paths. The first attempt on commit `00e976e`, whose rounds
+repaired hold and setup whatever missed, stopped before route 3 at 417
+cells.
+
+Release 1.0's ECO revision is run 13's (commit `168a4f4`,
+`runs/r13_eco.rst`), on run 11's base: on the signed-off base run 11's
+stage stopped in its first repair round and run 12's first attempt in its
+second (both RSZ-0074); run 12's second attempt ran three rounds and missed
+setup by 15.8 ps, and its database had lost the router's patch shapes.
+Run 13 met the margin in one round, with 393 cells, setup +1.9 ps at SS on
+the base's `out_ready` path and hold +5.1 ps at FF, timed before the SRAM
+checks had their margin.
