@@ -143,10 +143,9 @@ are run 18's and run 19's (Release, below).
   report did; with the parasitics read first, as sign-off reads them, the
   same session read +15.2 ps, sign-off's figure (`runs/r19_eco.rst`). The
   repair stage's port buffer step moved `out_ready`'s buffer on such a
-  figure in run 18. The
-  ECO stage and the hand-off's interface slack read the parasitics first
-  (commit `00e976e`). The base's stages are left as run 18 ran them, since
-  a change to them rebuilds the base.
+  figure in run 18. The ECO stage and the hand-off's interface slack read
+  the parasitics first (commit `00e976e`). The base's stages are left as
+  run 18 ran them, since a change to them rebuilds the base.
 - The reserved-track study grounds the coupling capacitance, so crosstalk
   from the top's buses is not analysed.
 - One mutant survives: an open-position mask bit that `make check-mask`
