@@ -365,7 +365,10 @@ margin inside the block. Its worst setup slack is +15.2 ps at SS in ``func``
 and its worst hold slack +5.4 ps at FF, both at SRAM inputs (``addr_in`` and
 ``wd_in``) and so estimates; away from the SRAMs, setup reads +143.9 ps at
 TT (``out_ready`` to the output stage's clock gate) and hold +12.1 ps at SS
-and +11.4 ps at TT (the record emit registers).
+and +11.4 ps at TT (the record emit registers). The ECO revision (run 19)
+has less hold margin: +14.1 ps of setup at SS and +3.5 ps of hold at FF,
+both on register paths (a lane's ``seg_done`` through the patch to another
+lane's ``seg_bits[13]``, and a record's ``start[92]`` to ``next_start[4]``).
 Any chip condition that moves the internal hold paths by more than that,
 such as the clock pin slews above, needs hold repair at the chip.
 The block's own constraints carry 30 ps of setup and 8 ps of hold uncertainty,
